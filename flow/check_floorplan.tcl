@@ -188,12 +188,24 @@ for {set i 0} {$i < $chain_target} {incr i} {
     continue
   }
   if {$last ne "" && [regexp {u_sync_[^./]*[./]} [$last getName]]} {
+    # A later stage's data comes from an earlier stage of the same synchronizer,
+    # through the inverter that its QN needs and any buffer that repair added
     set first_stage 1
     set data [[$last findITerm D] getNet]
-    foreach iterm [$data getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {u_sync_} [[$iterm getInst] getName]]} {
-        set first_stage 0
+    for {set depth 0} {$depth < 8 && $data ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq ""} break
+      if {[regexp {u_sync_} [$driver getName]] && [string match SDFH* [[$driver getMaster] getName]]} {
+        set first_stage 0
+        break
+      }
+      if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} break
+      set data [[$driver findITerm A] getNet]
     }
     if {$first_stage} {
       lappend broken "$i: ends on the first stage [$last getName]"
@@ -379,25 +391,40 @@ if {$design eq "cdr_top"} {
   result [expr {[llength $misplaced] == 0}] "tiles in symbol order, R0, fixed, channels of 10 um at most $misplaced"
 
   set strip [um [[[lindex $tiles 0 2] getBBox] yMin]]
+  set tiles_top [um [[[lindex $tiles 0 2] getBBox] yMax]]
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[um [$box xMin]] <= $column && [um [$box yMin]] <= $strip
-        && [um [$box xMax]] >= $width - 0.5 && [um [$box yMax]] >= [um [$die yMax]] - 0.5} {
+        && [um [$box xMax]] >= $width - 0.5 && [um [$box yMax]] >= $tiles_top} {
       set covered 1
     }
   }
-  result $covered "a placement blockage covers the tiles, channels and margins"
-  set intruders 0
+  result $covered "a placement blockage covers the tiles, channels and east margin"
+
+  # Beside the tiles no cell; above them, in the north margin, only buffers
+  # whose net reaches a top port
+  set intruders {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     set box [$inst getBBox]
-    if {[um [$box xMin]] >= $column && [um [$box yMin]] >= $strip} {
-      incr intruders
+    if {[um [$box xMin]] < $column || [um [$box yMax]] <= $strip} continue
+    set port_buffer 0
+    if {[um [$box yMin]] >= $tiles_top && [string match BUF* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+          set port_buffer 1
+        }
+      }
+    }
+    if {!$port_buffer} {
+      lappend intruders [$inst getName]
     }
   }
-  result [expr {$intruders == 0}] "no cell beside or above the tiles ($intruders found)"
+  result [expr {[llength $intruders] == 0}] \
+    "no cell beside the tiles, and above them port buffers only ([llength $intruders] found: [lrange $intruders 0 4])"
 }
 
 puts "check_floorplan: $design, $failures failed"

@@ -53,6 +53,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The phase-code register is clocked at the early end of the DSP registers' skew
+# window, because the pi_code budget counts from the clock pin at the corner
+# and not from the mean arrival (the specification's timing targets).
+[[timing.offset]]
+name = ["u_loop_filter.phase*"]
+reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 75 ps ahead of the mean arrival, inside the 100 ps window of the DSP registers"
+
 # Register crossing
 [[crossing]]
 scheme = "synchroniser"

@@ -24,3 +24,12 @@ export PLACE_DENSITY = 0.68
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_PIN_SIDE = north
+
+# Clock tree
+# SLVT buffers keep the tile's insertion at SS inside the plan's 200 ps: with
+# LVT buffers its latest register was clocked at 221 ps after the tree, with
+# SLVT at 192 ps (placement parasitics). They are about 150 cells of the 32%
+# that SLVT may hold.
+ifeq ($(AFTER_PLACE),1)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+endif

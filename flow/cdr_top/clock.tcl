@@ -2,10 +2,10 @@
 #
 # dsp_clk enters at the south-west corner and runs east along the south strip
 # to the middle of the row, between tiles 7 and 8. From there a balanced binary
-# tree of four levels reaches one leaf buffer under each tile's clock pin, with
-# every branch of a level the same length, on double-width, double-spaced M6.
-# Each leaf drives its tile's clock pin and a tap for the top's registers above
-# it, and the tree builder buffers only those taps. tree.tcl then delays each
+# tree of three levels reaches a buffer between each pair of tiles, with every
+# branch of a level the same length, on double-width, double-spaced M6. Each of
+# these drives its two tiles' clock pins and a tap for the top's registers under
+# each tile, and the tree builder buffers only those taps. tree.tcl then delays each
 # tap by the tile's own insertion, so that the registers of both levels share
 # one mean arrival.
 
@@ -105,37 +105,37 @@ puts [format "clock: trunk of %d buffers to %.1f um" $count $middle]
 
 # Balanced tree
 # Each node drives the two halves of its span of tiles from the middle of each
-# half, so the branches of one level are equally long.
+# half, so the branches of one level are equally long. The buffers of the third
+# level, each between a pair of tiles, drive those tiles' clock pins and
+# register taps themselves. A tree that stopped a level earlier, with each
+# buffer driving four tiles, gave a 14 ps earlier mean at the tile pins but the
+# same latest one, and 26 ps of skew between them (development run, placement
+# parasitics).
 set level_nets [list [list 0 15 $net]]
 while {[llength $level_nets]} {
   set next {}
   foreach node $level_nets {
     lassign $node first last net
-    if {$first == $last} {
-      continue
-    }
     set half [expr {($first + $last + 1) / 2}]
     foreach span [list [list $first [expr {$half - 1}]] [list $half $last]] {
       lassign $span low high
-      set x [expr {([dict get $tile_x $low] + [dict get $tile_x $high]) / 2}]
       if {$low == $high} {
-        # Leaf under the tile's clock pin, at the top of the strip
-        set leaf [clock_buffer $net [node_loads $low $low] BUFx16f_ASAP7_75t_SL $x 15.5 clock_leaf]
-        assign_ndr -ndr clock_2w2s -net $leaf
-        dict set ::clock_leaves $low $leaf
-      } else {
-        set branch [clock_buffer $net [node_loads $low $high] BUFx24_ASAP7_75t_SL $x $strip_y clock_branch]
-        assign_ndr -ndr clock_2w2s -net $branch
-        lappend next [list $low $high $branch]
+        # The last branch drives its two tiles' clock pins and register taps itself
+        dict set ::clock_leaves $low $net
+        continue
       }
+      set x [expr {([dict get $tile_x $low] + [dict get $tile_x $high]) / 2}]
+      set branch [clock_buffer $net [node_loads $low $high] BUFx24_ASAP7_75t_SL $x $strip_y clock_branch]
+      assign_ndr -ndr clock_2w2s -net $branch
+      lappend next [list $low $high $branch]
     }
   }
   set level_nets $next
 }
 
 # Register taps
-# Each group of registers under a leaf gets a tap buffer beside the leaf, whose
-# net the tree builder buffers, and tree.tcl later delays.
+# Each group of registers under a tile gets a tap buffer below the tile's clock
+# pin, whose net the tree builder buffers, and tree.tcl later delays.
 set tap_nets {}
 dict for {t groups} $::clock_taps {
   dict for {group pins} $groups {
@@ -145,7 +145,7 @@ dict for {t groups} $::clock_taps {
     lappend tap_nets $tap
   }
 }
-puts "clock: [llength $tap_nets] register taps under [dict size $::clock_leaves] leaves"
+puts "clock: [llength $tap_nets] register taps under 16 tiles"
 
 # The builder buffers only the nets that it is given, so apb_pclk is listed too.
 # Its repair of long clock wires is left out, since it would put repeaters into

@@ -35,12 +35,25 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Placement
 # The strip and the column are 8% full, so this only sets how tightly each group
-# of cells packs.
+# of cells packs. The loop filter's registers are held at the south-west corner
+# through global placement, so that its logic gathers there, and are then
+# released to repair and legalization.
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/cdr_top/pre_place.tcl
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cdr_top/post_place.tcl
+export KEY_VARS += SCAN_STITCH_TCL
 
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_PIN_SIDE = west
+
+# Repair after the tree
+# The phase code's path to its pins is the top's tightest, and repair keeps 20
+# ps of setup in hand there, so that routing does not take it below zero.
+ifeq ($(AFTER_PLACE),1)
+export SETUP_SLACK_MARGIN = 20
+endif
 
 # Clock tree and global route
 # The builder may take larger buffers for the long branches between the tiles,

@@ -27,7 +27,10 @@ foreach entry [lsort -integer -index 0 $tiles] {
   puts [format "macros: tile %d at %.3f %.3f" $t [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Top cells go to the south strip and the west column only
+# Top cells go to the south strip, the west column and the north margin only.
+# The blockage covers the tiles, the channels and the east margin up to the
+# tiles' top edge and its row halo; the rows above take the north pins' buffers.
 set first [[lindex [lsort -integer -index 0 $tiles] 0 1] getBBox]
+set halo_y $::env(MACRO_ROWS_HALO_Y)
 create_blockage -region [list [ord::dbu_to_microns [$first xMin]] [ord::dbu_to_microns [$first yMin]] \
-  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  [ord::dbu_to_microns [$die xMax]] [expr {[ord::dbu_to_microns [$first yMax]] + $halo_y}]]

@@ -1,11 +1,13 @@
+# Steps of the top on the built tree
+
 # Register taps delayed by the tile's insertion
 #
-# The tiles are clocked at the leaves of the tree, and their registers see the
-# clock one tile insertion later. Each register tap is therefore delayed by BUFx2
-# stages, put in one at a time between the leaf and the tap, until its registers'
-# mean arrival at SS is within half a stage of the tile pin's arrival plus the
-# tile's mean insertion. The phase-code tap stops 45 ps short of that, at the
-# early end of the 100 ps skew window.
+# The tiles are clocked at the last branches of the tree, and their registers
+# see the clock one tile insertion later. Each register tap is therefore delayed
+# by BUFx2 stages, put in one at a time between the branch and the tap, until its
+# registers' mean arrival at SS is within half a stage of the tile pin's arrival
+# plus the tile's mean insertion. The phase-code tap stops 75 ps short of that, which
+# still keeps every DSP register inside the 100 ps skew window.
 
 # The tile's insertion at SS, midway between its earliest and latest register,
 # from the clock pin's clock-tree arcs in its Liberty view
@@ -39,28 +41,57 @@ set stages 0
 dict for {t groups} $::clock_taps {
   set tile_arrival [slow_arrival [list [dict get $::clock_tile_pins $t]]]
   dict for {group pins} $groups {
-    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? 45e-12 : 0)}]
+    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? 75e-12 : 0)}]
     set tap [dict get $::clock_tap_nets $t $group]
     set head [[[$block findNet $tap] getFirstOutput] getInst]
     set location [$head getLocation]
+    set arrival [slow_arrival $pins]
     set step 0.0
-    for {set count 0} {1} {incr count} {
-      set short [expr {$target - [slow_arrival $pins]}]
-      if {$short < $step / 2} break
+    for {set count 0} {$target - $arrival >= $step / 2} {incr count} {
       if {$count == 20} {
-        utl::error FLW 961 "tree: tile $t $group still [expr {$short * 1e12}] ps early after 20 stages"
+        utl::error FLW 961 "tree: tile $t $group still [expr {($target - $arrival) * 1e12}] ps early after 20 stages"
       }
-      set before [slow_arrival $pins]
       set buffer [insert_buffer -net [dict get $::clock_leaves $t] -load_pins [get_pins [$head getName]/A] \
         -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clock_delay \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]]
-      estimate_parasitics -placement
       set head [$block findInst [get_full_name $buffer]]
-      set step [expr {[slow_arrival $pins] - $before}]
+      set step [expr {[slow_arrival $pins] - $arrival}]
+      set arrival [expr {$arrival + $step}]
       incr stages
     }
     puts [format "tree: tile %2d %-10s registers %7.1f ps, tile pin %7.1f ps" $t $group \
-      [expr {[slow_arrival $pins] * 1e12}] [expr {$tile_arrival * 1e12}]]
+      [expr {$arrival * 1e12}] [expr {$tile_arrival * 1e12}]]
   }
 }
-puts "tree: $stages delay stages"
+# The delay stages' nets took the branch's double-width rule from the net that
+# they were cut from. Only the trunk and the branches keep it, since dozens of
+# short two-pin nets at double width and spacing crowd M6 and M7 at each tap.
+set cleared 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_2w2s"
+      && ![string match clock_trunk* [$net getName]] && ![string match clock_branch* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+estimate_parasitics -placement
+puts "tree: $stages delay stages, $cleared of their nets back on the default rule"
+
+# Delay cells on the ADC samples
+# A sample may change right at the mean clock arrival, and OpenSTA gives a port's
+# reference register and the capture flop no common-path credit, so every one of
+# the 897 capture flops starts about 40 ps short of hold at FF. One HB4xp67
+# ahead of each flop covers most of that. BUFx2 hold buffers would take four a
+# flop and run into the resizer's limit on inserted buffers.
+set delays 0
+foreach flop [get_cells -filter "ref_name =~ SDFH*" {u_capture.*}] {
+  set inst [sta::sta_to_db_inst $flop]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == D"]]] \
+    -load_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"] -buffer_cell HB4xp67_ASAP7_75t_L \
+    -buffer_name sample_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr delays
+}
+estimate_parasitics -placement
+puts "tree: $delays delay cells on the ADC samples"
