@@ -24,7 +24,7 @@ tile: place-tile abstract-tile report-tile
 	$(MAKE) final-tile views-tile
 top: place-top report-top
 	$(MAKE) check-floorplan-top
-	$(MAKE) final-top
+	$(MAKE) final-top views-top
 
 # ORFS with the project's own steps, for block $(1)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/steps.mk \

@@ -58,7 +58,7 @@ load_ff = 4.0
 # and not from the mean arrival (the specification's timing targets).
 [[timing.offset]]
 name = ["u_loop_filter.phase*"]
-reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 75 ps ahead of the mean arrival, inside the 100 ps window of the DSP registers"
+reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 65 ps ahead of the mean arrival, inside the 100 ps window of the DSP registers"
 
 # Register crossing
 [[crossing]]

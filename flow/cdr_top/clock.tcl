@@ -50,12 +50,14 @@ foreach pin [get_pins -of_objects [get_nets dsp_clk] -filter "direction == input
   }
 }
 
-# Double width and spacing on M5 to M7
+# Double width and spacing on M6 and M7, where the trunk and the tree run. On
+# M5, where their pins are reached, a double-width wire broke the rect-only
+# rule (168 markers left by the router at the buffers, run route-top-1).
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   set layer [$tech findLayer $name]
-  set factor [expr {$name in {M5 M6 M7} ? 2 : 1}]
+  set factor [expr {$name in {M6 M7} ? 2 : 1}]
   lappend ndr_widths $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
   lappend ndr_spacings $name [expr {$factor * [ord::dbu_to_microns [$layer getSpacing]]}]
 }

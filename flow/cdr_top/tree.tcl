@@ -6,7 +6,7 @@
 # see the clock one tile insertion later. Each register tap is therefore delayed
 # by BUFx2 stages, put in one at a time between the branch and the tap, until its
 # registers' mean arrival at SS is within half a stage of the tile pin's arrival
-# plus the tile's mean insertion. The phase-code tap stops 75 ps short of that, which
+# plus the tile's mean insertion. The phase-code tap stops 65 ps short of that, which
 # still keeps every DSP register inside the 100 ps skew window.
 
 # The tile's insertion at SS, midway between its earliest and latest register,
@@ -41,7 +41,7 @@ set stages 0
 dict for {t groups} $::clock_taps {
   set tile_arrival [slow_arrival [list [dict get $::clock_tile_pins $t]]]
   dict for {group pins} $groups {
-    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? 75e-12 : 0)}]
+    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? 65e-12 : 0)}]
     set tap [dict get $::clock_tap_nets $t $group]
     set head [[[$block findNet $tap] getFirstOutput] getInst]
     set location [$head getLocation]

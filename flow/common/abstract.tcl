@@ -14,6 +14,10 @@ source $::env(PLATFORM_TCL)
 foreach lib $::env([dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]) {
   read_liberty $lib
 }
+# The top's view is timed through the tiles' views of the same corner
+if {$design ne "cdr_tile"} {
+  read_liberty $::env(TILE_VIEWS)/cdr_tile_$corner.lib
+}
 read_db $::env(RESULTS_DIR)/$source.odb
 
 if {$source eq "6_final"} {

@@ -1,0 +1,15 @@
+name,figure,value
+cdr_tile,bench_phase_latency_cycles,12
+cdr_tile,bench_words_per_cycle,1
+cdr_tile,cell_area_um2,2852.55
+cdr_tile,core_area_um2,5176.24
+cdr_tile,die_area_um2,5197.49
+cdr_tile,excepted_endpoints,0
+cdr_tile,exceptions,2
+cdr_tile,hold_slack_ns,0.005065
+cdr_tile,period_ns,1.2047
+cdr_tile,power_mw,3.41619
+cdr_tile,setup_slack_ns,0.015749
+cdr_tile,synth_cells,22609
+cdr_tile,timed_endpoints,8140
+cdr_tile,wire_length_um,107067
