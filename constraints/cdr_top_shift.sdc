@@ -51,7 +51,7 @@ set_output_delay {*}$apb_mean -min 0 $apb_chain_out
 # The timer still times the D pins that scan_en deselects, so every other port
 # keeps 40% of the shift period too.
 set dsp_inputs [get_ports {adc_sample[*] adc_valid}]
-set dsp_outputs [get_ports {dec_symbol[*] dec_valid pi_code[*]}]
+set dsp_outputs [get_ports {dec_symbol[*] dec_valid}]
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$dsp_mean -max 4000 $dsp_inputs
@@ -62,6 +62,13 @@ set_input_delay {*}$apb_mean -max 4000 $apb_inputs
 set_input_delay {*}$apb_mean -min 0 $apb_inputs
 set_output_delay {*}$apb_mean -max 4000 $apb_outputs
 set_output_delay {*}$apb_mean -min 0 $apb_outputs
+
+# The interpolator is clocked by dsp_clk as it arrives at the corner in every
+# mode, so the phase code counts from the clock pin here too. Its register is
+# clocked ahead of the mean arrival, and against the mean it missed hold by up
+# to 6.9 ps at FF (run signoff-top-1).
+set_output_delay -clock dsp_clk -max 4000 [get_ports {pi_code[*]}]
+set_output_delay -clock dsp_clk -min 0 [get_ports {pi_code[*]}]
 
 # Reset pins
 # Both resets are asynchronous at the pins. With test_mode high they reach the

@@ -41,6 +41,14 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.54]
 
+# The phase code counts from the clock pin in shift too, as the interpolator
+# is clocked there in every mode.
+[[timing.port]]
+name = "pi_code*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+against = "pin"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -59,6 +67,13 @@ load_ff = 4.0
 [[timing.offset]]
 name = ["u_loop_filter.phase*"]
 reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 65 ps ahead of the mean arrival, inside the 100 ps window of the DSP registers"
+
+# The APB side takes 32-bit, word-aligned accesses and decodes PADDR[15:2]
+# (interface document, register map), so the two low address bits are unread.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are 32-bit and word aligned; the register map decodes PADDR[15:2] and the two low address bits carry no information"
 
 # Register crossing
 [[crossing]]

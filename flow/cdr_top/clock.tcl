@@ -12,9 +12,11 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Clock wire estimated as double-width M6, where the trunk and the tree run: half
-# of M6's resistance per um and the same capacitance
-set_wire_rc -clock -resistance [expr {1.18619e-2 / 2}] -capacitance 1.76146e-1
+# Clock wire estimated as M6, where the trunk and the tree run. The extraction
+# gives a double-width wire the layer's resistance per um all the same (2,270
+# ohm over 190 um of trunk in run route-top-2), so an estimate at half of it put
+# the tile pins 48 ps early and left the phase code 17 ps short after routing.
+set_wire_rc -clock -layer M6
 
 # Tiles and their clock pins
 # The tree's procedures and tree.tcl share these, and ORFS sources hooks inside a
@@ -63,9 +65,12 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 create_ndr -name clock_2w2s -width $ndr_widths -spacing $ndr_spacings
 
-# One buffer on a net, driving the given loads, and the name of its output net
+# One buffer on a net, driving the given loads, and the name of its output net.
+# The net takes a name apart from the buffer's: with both named alike, a SPEF
+# node such as clock_branch4387:76 reads as a pin of the buffer, and the net
+# lost its parasitics when the SPEF was read (run route-top-2).
 proc clock_buffer {net loads cell x y name} {
-  set args [list -net $net -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name $name]
+  set args [list -net $net -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   if {[llength $loads]} {
     lappend args -load_pins $loads
   }

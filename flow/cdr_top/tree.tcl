@@ -78,20 +78,35 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 puts "tree: $stages delay stages, $cleared of their nets back on the default rule"
 
-# Delay cells on the ADC samples
+# Delay cells on the ADC samples and on the tiles' chain inputs
 # A sample may change right at the mean clock arrival, and OpenSTA gives a port's
-# reference register and the capture flop no common-path credit, so every one of
-# the 897 capture flops starts about 40 ps short of hold at FF. One HB4xp67
-# ahead of each flop covers most of that. BUFx2 hold buffers would take four a
-# flop and run into the resizer's limit on inserted buffers.
+# reference register and the capture flop no common-path credit. At FF the
+# trunk's wire is slower against the cells than at SS, where the taps were
+# balanced, so every one of the 897 capture flops started about 50 ps short of
+# hold at FF in run cts-top-3, and each tile's chain inputs about 25 ps (10 ps
+# of margin included). Two HB4xp67 ahead of each capture flop and one ahead of
+# each tile's scan_in pin cover most of that, and repair the rest. With BUFx2
+# hold buffers alone, repair ran into its limit on inserted buffers (RSZ-0060
+# after 2,576 buffers in that run).
+proc delay_cell {pin name} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set box [$db_pin getBBox]
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+    -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name $name \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 set delays 0
 foreach flop [get_cells -filter "ref_name =~ SDFH*" {u_capture.*}] {
-  set inst [sta::sta_to_db_inst $flop]
-  lassign [$inst getLocation] x y
-  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == D"]]] \
-    -load_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"] -buffer_cell HB4xp67_ASAP7_75t_L \
-    -buffer_name sample_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  incr delays
+  for {set i 0} {$i < 2} {incr i} {
+    delay_cell [get_pins -of_objects $flop -filter "lib_pin_name == D"] sample_delay
+    incr delays
+  }
+}
+set chain_delays 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cdr_tile" *] -filter "lib_pin_name =~ scan_in*"] {
+  delay_cell $pin chain_delay
+  incr chain_delays
 }
 estimate_parasitics -placement
-puts "tree: $delays delay cells on the ADC samples"
+puts "tree: $delays delay cells on the ADC samples, $chain_delays on the tiles' chain inputs"
