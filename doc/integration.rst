@@ -5,19 +5,27 @@ Integration notes
 These notes are for the chip team that places ``cdr_top`` in a lane. The
 block is a 769.9 x 154.0 um rectangle with sixteen hardened tiles in one row
 and the top's own logic in an 18 um strip along the south edge and a 16 um
-column along the west edge. It routes on M1 to M7 and expects the chip's power
-on M8 and M9.
+column along the west edge, with the port buffers of the north pins in a
+band of rows along the north edge. It routes on M1 to M7 and carries its
+power mesh on M8 and M9, fed at the bump points below.
 
 Clocks
 ======
 
 ``dsp_clk`` (830.08 MHz) comes from the ADC divider and enters at the
-south-west corner. The block's tree aims for every DSP register between about
-400 and 500 ps of insertion at SS, with at most 100 ps of skew and 595 ps of
-insertion. The ADC retimer and the PCS partition should be lined up with the
-block's mean insertion, because the sample and decision budgets count from it.
-The interpolator beside the corner is clocked by ``dsp_clk`` as it arrives at
-the pin, and the ``pi_code`` budget counts from that pin.
+south-west corner. A trunk of three BUFx24 runs east in the south strip to the
+middle of the row, and a balanced tree of three buffer levels on double-width
+M6 and M7 reaches the tiles' clock pins in pairs. The top's own registers hang
+from taps delayed by the tiles' insertion. As routed (runs route-top-4 and
+checks-final), the tile pins see the clock 323 to 341 ps after the block's
+pin at SS, and the DSP registers of both levels 460 to 562 ps after it (SS,
+5% OCV), a spread of 101.7 ps against the 100 ps target; at FF 336 to 410
+ps. The ADC retimer and the PCS partition should be lined up with the block's
+mean insertion, because the sample and decision budgets count from it. The
+interpolator beside the corner is clocked by ``dsp_clk`` as it arrives at
+the pin, and the ``pi_code`` budget counts from that pin; the phase-code
+registers are therefore clocked 65 ps ahead of the mean, at the early end of
+the window, and sit at the corner next to the pins.
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``dsp_clk`` and clocks only the APB
 side of the register crossing in the west column. Both clocks run at 100 MHz
@@ -64,7 +72,8 @@ apart, VDD at x = 9.2 + 50k um and VSS at x = 31.0 + 50k um. The sign-off
 configuration of the top feeds the grid at three points on each pad. The
 static IR-drop limit of 2% per rail is shared: 1.4% in the top's grid and 0.6%
 inside each tile. The tiles bring their supply up on M6 straps, which the top
-reaches from M7.
+reaches from M7. Measured static drop: 0.91% on VDD and 0.78% on VSS in the
+top's grid (run signoff-top-1), 0.16% inside a tile (run signoff-tile-3).
 
 Scan
 ====

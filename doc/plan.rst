@@ -407,14 +407,19 @@ South strip     18 um: ADC capture under each tile, prefix network, word-carry
 West column     16 um: APB block, crossing, reset synchronizers, loop filter
                 beside ``pi_code`` and ``dsp_clk`` at the south-west corner
 Channels        8 um: routing and power only
-North margin    4 um: decision and tile scan pins, fed from the tiles' north edges
+North margin    4 um: decision and tile scan pins, fed from the tiles' north edges,
+                and a band of rows for those pins' port buffers
 East margin     4 um
 ==============  ===============================================================
 
 So the die is 16 + 16 w + 15 x 8 + 4 = 140 + 16 w wide and 18 + h + 4 tall,
 with w and h the tile's die. For the tile above that is 769.9 x 154.0 um, or
-5.00 : 1. The tiles' own area is placement blockage for the top, so the top's
-cells go to the strip and the west column only.
+5.00 : 1. The tiles, the channels and the east margin are placement blockage
+for the top, so the top's cells go to the strip and the west column, and
+the north margin's rows (2 um of row halo above the tiles, then five rows)
+take only the port buffers of the pins above the tiles. The loop filter's
+registers are held at the south-west corner through global placement, so
+that its logic gathers next to the ``pi_code`` pins.
 
 Pins
 ----
@@ -452,6 +457,16 @@ of skew and at most 595 ps of insertion delay at the slow corner.
 An estimate with minimum-width wire and stock settings gives about 625 ps
 at tile 15, so the budget is split: at most 300 ps from the clock pin to each
 tile's clock pin and at most 200 ps inside the tile.
+
+As built, the tile's tree uses SLVT buffers and reaches its registers at
+145.6 to 188.5 ps at SS (run route-tile-2). The top's trunk of three BUFx24
+and its three branch levels reach the tile pins at 323 to 341 ps (run
+route-top-4), over the 300 ps split: the extraction gives the double-width
+trunk the layer's full resistance per um, and with six large buffers in
+series the wire cannot come down much further. The total stays inside 595
+ps (561.7 ps at the latest register, with 5% OCV), and the window of all DSP
+registers measured 101.7 ps, 1.7 ps over its limit (the project's flat clock
+check, run checks-final).
 
 The interpolator beside the corner is clocked by the clock as it arrives
 there, so the ``pi_code`` budget counts from the clock pin. The loop

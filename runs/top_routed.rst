@@ -1,0 +1,164 @@
+=====================================
+Top: clock tree, routing and sign-off
+=====================================
+
+The top was built on the routed tile's views (run route-tile-2) with ``make
+top`` at 8 threads, from synthesis on. Each stage's figures come from its
+``reports/*_summary.txt`` and ``*_timing.rpt``; development runs in a scratch
+build folder on a copy of the same placement are named as such.
+
+Placement (place-top-5)
+=======================
+
+Two floorplan changes came first. The north pins' port buffers had sat in the
+south strip, so each decision and tile chain net ran up over a tile twice,
+and flat timing missed by 12.6 ps on ``dec_symbol``. The north margin now
+has a band of rows, a halo above the tiles, and the placement blockage stops
+at the tiles' top edge; the floorplan check allows only port buffers there.
+Second, the loop filter had landed under tiles 2 and 3, 140 um from the
+``pi_code`` pins, and the phase code missed by 53 ps after the clock tree. The
+architecture puts the loop filter at the south-west corner, and a placement
+region for its registers crashed the global placer (GPL-0304: the region
+was given the whole placement blockage as fixed area, development run). The
+flow now sets the 50 loop-filter registers down at the corner, holds them
+there (FIRM) through global placement so that their logic gathers around
+them, and releases them to repair and legalization. Placement then met with
++48.1 ps at SS (ideal clocks), 9,163 cells, 8.7% of the rows used.
+
+Clock tree
+==========
+
+``dsp_clk`` runs from the corner through a trunk of three BUFx24 (SLVT) to
+the middle of the row, and a balanced tree of three buffer levels reaches a
+buffer between each pair of tiles, on double-width M6 and M7. Each last
+branch drives its two tiles' clock pins and one tap for the top's registers
+under each tile. The tree builder buffers only those taps, and ``tree.tcl``
+delays each tap by BUFx2 stages until its registers' mean arrival at SS
+matches the tile pin's arrival plus the tile's mean insertion, from the
+tile's Liberty view. The phase-code registers' tap stops 65 ps short of
+that, at the early end of the 100 ps window, since the ``pi_code`` budget
+counts from the clock pin.
+
+What the runs taught:
+
+* cts-top-1 and grt-top-1, phase tap 75 ps early: +20.3 and +23.2 ps, hold
+  +10.0 ps, no overflow. With the routed tile's insertion the DSP registers
+  of both levels spanned about 95 ps, so the tap moved to 65 ps early
+  (cts-top-2, grt-top-2: +12.5 ps at global route, about 77 ps of span).
+* The first global routes overflowed at the taps (development run): the
+  delay stages' nets had taken the branch's double-width rule. Only the
+  trunk and the branches keep it now.
+* A tree one level shorter, each buffer driving four tiles, brought the mean
+  at the tile pins 14 ps earlier but not the latest one, and 26 ps of skew
+  between them (development run). Not taken.
+* route-top-1 was stopped with 168 router violations left, all at the
+  trunk and branch buffers' pins: the double-width rule on M5 broke the
+  rect-only rule there. The rule now covers M6 and M7 only.
+* route-top-2 routed clean, but its final report read the SPEF wrongly:
+  each trunk and branch net carried its buffer's name, so a SPEF node such as
+  ``clock_branch4387:76`` read as a pin of the buffer, and those nets lost
+  their parasitics. The nets are now named apart.
+* route-top-3 (-17.0 ps setup on ``pi_code``, -7.0 ps hold at FF): the
+  extraction gives a double-width wire the layer's full resistance per um
+  (2,270 ohm over 190 um of trunk), and the tree had been estimated at half
+  of it. Its tile pins were reached at 322 to 347 ps at SS, against 288 to
+  293 ps estimated, and the top's taps, balanced on the estimate, came early.
+  The tree is now estimated at M6's full resistance.
+* cts-top-3 stopped in hold repair (RSZ-0060 after 2,576 buffers): at FF the
+  trunk's wire is slow against the cells, where the taps were balanced at
+  SS, and all 896 capture flops and the 128 tile chain inputs were 15 to 20
+  ps short before repair, the top's own chain inputs up to 64 ps. Two
+  HB4xp67 delay cells now sit ahead of each capture flop and one ahead of
+  each tile's ``scan_in`` pin, and repair added 136 hold buffers for the
+  rest (cts-top-4: setup +3.6 ps on ``pi_code``, hold +10.0 ps at FF).
+
+Routed top (route-top-4)
+========================
+
+Global routing had no overflow (M4 the busiest at 16%), and detailed routing
+ended with no violation. The flow's final report, on extracted parasitics:
+setup +35.5 ps at SS, hold -5.4 ps at FF (three endpoints, TNS -9.7 ps), 11,927
+cells and 1,619.7 um2 of the top's own cells. The tile pins see the clock at
+323.0 to 341.3 ps at SS, and the top's registers at 432.3 to 508.3 ps.
+
+.. image:: cdr_top_routed.png
+
+Sign-off (signoff-top-1)
+========================
+
+``signoff run signoff/cdr_top.toml --record`` ran whole on 8 threads after
+the tile's passing run. It passed lock, placement, size, design, parasitics,
+grid, equiv, corners, crossings, macros, rtl, exceptions, constrained, sdc,
+power, bench, coverage, routing, ir, gatesim, lvs and mutants. The static IR
+drop was 0.91% on VDD and 0.78% on VSS, fed at the 144 and 135 bump points of
+the configuration, against 1.4%. It failed:
+
+* ``structure``: ``apb_paddr[1:0]`` are unread. APB accesses are word aligned
+  and the register map decodes ``PADDR[15:2]``; the configuration now lists
+  the two bits under ``[[allow]]``.
+* ``slack``: output hold of ``pi_code`` in shift, up to -6.9 ps at FF,
+  because the shift constraints timed it against the mean arrival while its
+  register is clocked 65 ps early. It now counts from the clock pin in both
+  modes, as the interpolator is clocked there. A run of structure, sdc,
+  slack, constrained and exceptions alone on the same layout (``--only``,
+  signoff-top-1b) passed all but the hold below.
+* ``slack``: hold -5.4 ps at FF in both modes on three scan links, two from
+  capture flops under tile 7 to capture flops under tile 8 and one inside
+  the carry prefix. The tree's two halves reach tiles 7 and 8 15 to 18 ps
+  apart after extraction, which the repair on global-route parasitics did
+  not see.
+* ``electrical``: 14 pins over the 0.32 ns slew limit at SS in both modes,
+  worst 0.455 ns, long carry-table nets among them, driven from the middle of
+  the strip to tiles 13 and 14 (230 um), which repair on placement estimates
+  left unbuffered.
+* ``clocks``: clock-pin slew at TT of 68.9 ps against 60 ps at five APB
+  registers.
+* ``drc``: 14 markers of M6.W.3 and 2 of M7.W.3 in the 247 of 1,232 windows
+  that the deck ran on, all where the trunk and branch wires jog across the
+  layer's preferred direction near their buffers: the double-width rule is an
+  even multiple of the minimum width, which the deck forbids there. The other
+  117,395 markers lie in 16 rules that stock blocks break too, which sign-off
+  does not judge.
+
+Excerpt of its verdict lines::
+
+    FAIL  structure    5 of 6 items passed
+    FAIL  electrical   11 of 13 items passed
+    FAIL  slack        25 of 30 items passed
+    FAIL  clocks       14 of 16 items passed
+    FAIL  drc          3 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL cdr_top (not signed off): 24 passed; failed: structure,
+    drc, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``: setup +35.5 ps, hold
+-6.9 ps (the shift-mode output hold since fixed), 60.9 mW for the top with
+its sixteen tiles at TT, 37 minutes on 8 threads, most of it DRC.
+
+Each open one is in ``signoff/pending`` with its figure. The next steps are
+a clock rule of three times the minimum width on M6 and M7, a maximum wire
+length for repair in the top, a larger hold margin or a scripted ECO stage
+on the routed top (hold cells on the three links, repeaters on the long
+nets, a larger driver for the APB leaf), then the top's next whole run.
+
+The project's checks (checks-final)
+===================================
+
+``make checks`` on both routed levels with their SPEF:
+
+* Scan flush through all 144 chains on both routed netlists: pass.
+* Flat timing (both netlists, each tile's SPEF by path): setup +35.6 ps at
+  SS, no failing endpoint; hold -5.9 ps at FF on the same three scan links as
+  sign-off. The plan's paths: decision loop hold +454.5 ps, west copy to tile
+  0 +304.2 ps, prefix stage 6 to stage 7 +5.4 ps (hold, FF).
+* Clock arrival over all 33,646 DSP registers: SS 460.0 to 561.7 ps, skew
+  101.7 ps, which misses the 100 ps limit by 1.7 ps (the phase-code
+  registers earliest, tile 8 latest); TT 380.1 to 462.6 ps, skew 82.5 ps; FF
+  335.9 to 409.5 ps, skew 73.6 ps. Insertion stays inside 595 ps at every
+  corner.
+* Outline: 769.856 x 154.030 um, 4.998 : 1, channels 7.962 to 8.010 um;
+  SLVT 9.1% of the tile's cells, 4.6% of the top's, 8.9% of all 374,999.

@@ -9,12 +9,18 @@ detect phase and adapt. A control top (`cdr_top`) holds the ADC capture, the
 decision carry across tiles, the vote reduction, the CDR loop filter and an
 APB3 register block. The tile is hardened once and placed sixteen times.
 
-![cdr_top placed](runs/cdr_top_placed.png)
+![cdr_top routed](runs/cdr_top_routed.png)
 
-**Status: not signed off.** The tile is routed and its whole `signoff` run
-(signoff-tile-1) passed every check but two: the scan-enable net and the scan
-outputs have no buffers, and the run's figures are not recorded yet. The top
-is placed, and its clock tree, routing and sign-off are not done.
+**Status: the tile is signed off; the top is not.** `signoff run
+signoff/cdr_tile.toml` gave `SIGNOFF PASS cdr_tile: 27 passed` (run
+signoff-tile-3). Both levels are routed to GDS from a clean `make tile top`.
+The top's whole run (signoff-top-1) fails on hold by 5.4 ps at FF on three
+scan links, on slew at 14 long nets, on clock-pin slew at TT at five APB
+registers and on 16 DRC markers where the double-width clock wire jogs; each
+stands in `signoff/pending` with its figure (see Open items). Its two other
+failures, two unread APB address bits and the phase code's output hold in
+shift, are fixed in the configuration and constraints and passed a run of
+those checks alone (signoff-top-1b).
 
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
 a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
@@ -24,21 +30,36 @@ report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.3 ps (routed, extracted); top +126.0 ps (placed, ideal clock) | signoff-tile-1, place-top-4b |
-| Hold at FF | met | tile +3.2 ps; top not measured | signoff-tile-1 |
+| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +35.5 ps (own registers, tiles by their views) | signoff-tile-3, route-top-4 |
+| Hold at FF | met | tile +5.1 ps; top -5.4 ps on 3 scan links | signoff-tile-3, signoff-top-1 |
+| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 60.9 mW | signoff-tile-3, signoff-top-1 |
 | Throughput | 1 word per cycle | 1.000 | signoff bench, `+test=workload` |
 | CDR loop latency | at most 16 cycles | 12 | signoff bench, `+test=workload` |
-| Clock skew / insertion over both levels | 100 ps / 595 ps | not measured (the top has no tree yet); inside the tile 36.6 ps / 211 ps | signoff-tile-1 |
-| Tile utilization | 58% | 55.2% (routed) | signoff-tile-1 |
-| Outline | 5:1, channels at most 10 um | 769.9 x 154.0 um (5.00:1), 8 um channels | place-top-4b |
-| Cells | 42,000 per tile, 30,000 top | 22,584 per tile (routed), 9,213 top (placed) | signoff-tile-1, place-top-4b |
-| SLVT share | at most 32% | 7.9% over all levels (placed) | place-tile-4, place-top-4b |
-| Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top not measured | signoff-tile-1 |
-| DRC, LVS | clean | tile clean | signoff-tile-1 |
+| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 460.0 to 561.7 ps, skew 101.7 ps (1.7 ps over); FF 335.9 to 409.5 ps, skew 73.6 ps | checks-final |
+| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 323 to 341 ps / 145.6 to 188.5 ps | route-top-4, route-tile-2 |
+| Tile utilization | 58% | 55.8% (routed) | signoff-tile-3 |
+| Outline | 5:1, channels at most 10 um | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um | checks-final |
+| Cells | 42,000 per tile, 30,000 top | 22,692 per tile, 11,927 top, 374,999 in all (routed) | signoff-tile-3, route-top-4 |
+| SLVT share | at most 32% | tile 9.1%, top 4.6%, 8.9% of all 374,999 cells | checks-final |
+| Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top 0.91% VDD, 0.78% VSS | signoff-tile-3, signoff-top-1 |
+| DRC, LVS | clean | tile clean; top LVS clean, DRC 16 markers (M6.W.3, M7.W.3) in 247 of 1,232 windows | signoff-tile-3, signoff-top-1 |
 | Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff mutants |
 | Coverage | 90% lines and branches | top 99.2% / 96.5%, tile 99.3% / 98.0% | signoff coverage |
 
-Run names refer to the table in [runs/runs.rst](runs/runs.rst).
+The project's own checks cover what `signoff` does not. Run checks-final
+(`make checks` on both routed levels with their SPEF):
+
+| Check | Result |
+|---|---|
+| Scan flush through all 144 chains, both routed netlists | pass |
+| Flat timing across both levels, SS and FF | setup +35.6 ps at SS passes; hold -5.9 ps at FF on 3 scan links fails |
+| Flat clock insertion and skew, SS, TT and FF | fails at SS by 1.7 ps of skew (table above) |
+| Outline, channels, SLVT share per level and overall | pass |
+| Four-state Icarus run, no control output unknown after reset | pass (CI, each landing) |
+
+Run names refer to the table in [runs/runs.rst](runs/runs.rst); the tile's
+runs are recorded in [runs/signoff_tile.rst](runs/signoff_tile.rst) and the
+top's in [runs/top_routed.rst](runs/top_routed.rst).
 
 ## Tools
 
@@ -50,14 +71,19 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 ## Use
 
     make ci                 # the test command: what CI runs
-    make tile top           # both levels through placement, with reports
-    make final-tile         # the tile through clock tree, routing and GDS
-    make views-tile         # the routed tile's LEF, Liberty and netlist
-    make checks             # scan flush, flat timing, clock tree, outline
+    make tile top           # both levels to GDS and hand-off views
+    make place-tile         # one level to a stage: synth, floorplan, place,
+    make grt-top            #   cts, grt, route, final, views (-tile, -top)
+    make checks             # scan flush, flat timing, clock tree, outline and Vt
     make trial-synthesis    # the tile at 4, 8 and 12 transition classes
     make cases              # regenerate tests/cases from the reference model
     make fourstate          # four-state Icarus check of the outputs after reset
-    signoff run signoff/cdr_tile.toml --out build/signoff/cdr_tile
+    signoff run signoff/cdr_tile.toml
+    signoff run signoff/cdr_top.toml    # after the tile's run, which it reads
+
+Each level's hand-off views land in `build/LEVEL/views`: GDS, abstract LEF,
+Liberty for SS, TT and FF (one session a corner, from an SDC without a
+driving cell), netlist, SPEF and the SDC of both modes.
 
 `build/` holds every generated file. Stages are keyed on the content of their
 inputs, so a stage reruns only when something it reads has changed.
@@ -79,12 +105,19 @@ inputs, so a stage reruns only when something it reads has changed.
 
 ## Open items
 
-- The tile's scan-enable buffer tree and scan output buffers, then its
-  recorded sign-off run.
-- The top's clock trunk and tree, routing, GDS and sign-off, and the hand-off
-  views of both levels.
-- Flat timing across both levels and the clock script on the routed levels.
-  On the placed levels flat timing misses by 12.6 ps on `dec_symbol`, whose
-  top port buffers sit in the south strip.
+`signoff/pending` lists every miss with its figure. In short:
+
+- Top hold at FF: -5.4 ps on three scan links between capture flops under
+  tiles 7 and 8, which the two halves of the clock tree reach 15 to 18 ps
+  apart after extraction. Needs a hold ECO on the routed top.
+- Top slew: 14 long nets over 320 ps at SS (worst 455 ps), among them carry-table bits
+  driven from the middle of the strip to tiles 13 and 14. Needs repeaters
+  (a maximum wire length for repair, then an ECO or a new route).
+- Top clock-pin slew at TT: 69 ps against 60 at five APB registers.
+- Top DRC: 16 markers of M6.W.3 and M7.W.3. The double-width clock wire is
+  an even multiple of the minimum width, which the deck forbids where the
+  wire jogs across the layer's preferred direction. A width that is no even
+  multiple (three times the minimum, say) avoids it.
+- The top's tree reaches the tile pins at 323 to 341 ps at SS, over the
+  plan's 300 ps split; the tile's own 188.5 ps keeps the total inside 595 ps.
 - The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
-- `signoff/pending` lists every miss with its figure.
