@@ -43,8 +43,8 @@ report, a review or a failing test.
 | SLVT share | at most 32% | tile 9.1%, top 4.6%, 8.9% of all 374,999 cells | checks-final |
 | Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top 0.91% VDD, 0.78% VSS | signoff-tile-3, signoff-top-1 |
 | DRC, LVS | clean | tile clean; top LVS clean, DRC 16 markers (M6.W.3, M7.W.3) in 247 of 1,232 windows | signoff-tile-3, signoff-top-1 |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff mutants |
-| Coverage | 90% lines and branches | top 99.2% / 96.5%, tile 99.3% / 98.0% | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff-top-1 |
+| Coverage | 90% lines and branches | top 99.7% / 99.3%, tile 99.3% / 98.0% | signoff-top-1, signoff-tile-3 |
 
 The project's own checks cover what `signoff` does not. Run checks-final
 (`make checks` on both routed levels with their SPEF):
