@@ -41,6 +41,9 @@ grt-top-3             top     global rt.   +31.8     0         +10.0     0      
 route-top-4           top     GDS          +35.5     0         -5.4      0         0      1,619.7      Top: clock tree, routing
 signoff-top-1         top     sign-off     +35.5     0         -6.9      0         16     1,619.7      Top: clock tree, routing
 signoff-top-1b        top     sign-off     --        --        -5.4      --        --     --           Top: clock tree, routing
+route-top-5           top     GDS          +21.5     0         +7.2      0         0      1,743.9      Top: clock tree, routing
+signoff-top-2a        top     sign-off     +21.5     0         +7.2      --        --     --           Top: clock tree, routing
+signoff-top-2b        top     sign-off     --        --        --        --        0      --           Top: clock tree, routing
 checks-final          both    own checks   +35.6     0         -5.9      --        --     --           Top: clock tree, routing
 ====================  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 

@@ -162,3 +162,30 @@ The project's checks (checks-final)
   corner.
 * Outline: 769.856 x 154.030 um, 4.998 : 1, channels 7.962 to 8.010 um;
   SLVT 9.1% of the tile's cells, 4.6% of the top's, 8.9% of all 374,999.
+
+Trial of the fixes (route-top-5)
+================================
+
+From the same placement, in a scratch build folder at 6 threads, the top was
+taken once more through the tree, routing and GDS with three changes: the
+clock rule three times the minimum width on M6 and M7 (twice the spacing),
+a hold margin of 20 ps and a slew margin of 30% for repair, and sink
+clusters of at most 12 sinks within 40 um. Global routing had no overflow
+and detailed routing ended with no violation. The flow's final report: setup
++21.5 ps at SS, hold +7.2 ps at FF, 13,631 cells and 1,743.9 um2 of the top's
+own cells; the tile pins see the clock at 331.5 to 341.2 ps at SS, 9.7 ps
+apart.
+
+``signoff run signoff/cdr_top.toml --only slack,electrical,clocks,structure``
+on that layout (signoff-top-2a) met hold and slew in both modes at every
+corner: its only failures were the pending rows for them, which it asked to
+remove. The APB leaves' clock-pin slew at TT stayed over its limit (69.8 ps
+at four registers). ``--only drc`` on the same layout (signoff-top-2b) found no
+marker of M6.W.3 or M7.W.3 and nothing else that sign-off judges in the same
+247 windows; it failed only on the pending row for them. The project's flat
+clock check on the trial and the routed tile passed at every corner: skew
+91.3 ps and insertion up to 565.1 ps at SS, 72.2 ps at TT, 63.5 ps at FF.
+
+The flow now carries these changes. The whole run on a top rebuilt with them
+(``make top``, 8 threads) is the next step; until it has run, the rows of
+signoff-top-1 stay in ``signoff/pending``.

@@ -52,18 +52,23 @@ foreach pin [get_pins -of_objects [get_nets dsp_clk] -filter "direction == input
   }
 }
 
-# Double width and spacing on M6 and M7, where the trunk and the tree run. On
-# M5, where their pins are reached, a double-width wire broke the rect-only
-# rule (168 markers left by the router at the buffers, run route-top-1).
+# Wide, double-spaced rule on M6 and M7, where the trunk and the tree run: three
+# times the minimum width and twice the spacing. On M5, where their pins are
+# reached, a double-width wire broke the rect-only rule (168 markers left by
+# the router at the buffers, run route-top-1). Twice the width on M6 and M7
+# broke M6.W.3 and M7.W.3, which forbid an even multiple of the minimum width
+# where the wire jogs across the layer's preferred direction (16 markers,
+# run signoff-top-1); three times it left none in the trial route-top-5.
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   set layer [$tech findLayer $name]
-  set factor [expr {$name in {M6 M7} ? 2 : 1}]
-  lappend ndr_widths $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
-  lappend ndr_spacings $name [expr {$factor * [ord::dbu_to_microns [$layer getSpacing]]}]
+  set width [expr {$name in {M6 M7} ? 3 : 1}]
+  set spacing [expr {$name in {M6 M7} ? 2 : 1}]
+  lappend ndr_widths $name [expr {$width * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend ndr_spacings $name [expr {$spacing * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
-create_ndr -name clock_2w2s -width $ndr_widths -spacing $ndr_spacings
+create_ndr -name clock_wide -width $ndr_widths -spacing $ndr_spacings
 
 # One buffer on a net, driving the given loads, and the name of its output net.
 # The net takes a name apart from the buffer's: with both named alike, a SPEF
@@ -106,7 +111,7 @@ set net dsp_clk
 for {set i 0} {$i < $count} {incr i} {
   set x [expr {$start + $i * ($middle - $start) / ($count - 1)}]
   set net [clock_buffer $net {} BUFx24_ASAP7_75t_SL $x $strip_y clock_trunk]
-  assign_ndr -ndr clock_2w2s -net $net
+  assign_ndr -ndr clock_wide -net $net
 }
 puts [format "clock: trunk of %d buffers to %.1f um" $count $middle]
 
@@ -133,7 +138,7 @@ while {[llength $level_nets]} {
       }
       set x [expr {([dict get $tile_x $low] + [dict get $tile_x $high]) / 2}]
       set branch [clock_buffer $net [node_loads $low $high] BUFx24_ASAP7_75t_SL $x $strip_y clock_branch]
-      assign_ndr -ndr clock_2w2s -net $branch
+      assign_ndr -ndr clock_wide -net $branch
       lappend next [list $low $high $branch]
     }
   }
@@ -156,6 +161,8 @@ puts "clock: [llength $tap_nets] register taps under 16 tiles"
 
 # The builder buffers only the nets that it is given, so apb_pclk is listed too.
 # Its repair of long clock wires is left out, since it would put repeaters into
-# the branches above and unbalance them.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+# the branches above and unbalance them. Sink clusters hold at most 12 sinks
+# within 40 um; in the trial route-top-5 that did not bring the APB leaves'
+# clock-pin slew at TT under 60 ps (69.8 ps at four registers).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [concat $tap_nets apb_pclk]]

@@ -51,8 +51,15 @@ export SCAN_PIN_SIDE = west
 # Repair after the tree
 # The phase code's path to its pins is the top's tightest, and repair keeps 20
 # ps of setup in hand there, so that routing does not take it below zero.
+# Hold keeps 20 ps too: with 10, the extraction put three scan links between
+# the tree's two halves 5.4 ps short at FF (run signoff-top-1), and with 20
+# the trial route-top-5 kept +7.2 ps. Design repair keeps a 30% slew margin:
+# without it 14 long nets came out over the 0.32 ns limit at SS, worst 0.455
+# ns (signoff-top-1), and with it none did in the trial.
 ifeq ($(AFTER_PLACE),1)
 export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 30
 endif
 
 # Clock tree and global route

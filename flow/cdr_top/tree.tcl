@@ -63,13 +63,14 @@ dict for {t groups} $::clock_taps {
       [expr {$arrival * 1e12}] [expr {$tile_arrival * 1e12}]]
   }
 }
-# The delay stages' nets took the branch's double-width rule from the net that
+# The delay stages' nets took the branch's wide rule from the net that
 # they were cut from. Only the trunk and the branches keep it, since dozens of
-# short two-pin nets at double width and spacing crowd M6 and M7 at each tap.
+# short two-pin nets at that width and double spacing crowd M6 and M7 at each
+# tap.
 set cleared 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_2w2s"
+  if {$rule ne "NULL" && [$rule getName] eq "clock_wide"
       && ![string match clock_trunk* [$net getName]] && ![string match clock_branch* [$net getName]]} {
     $net setNonDefaultRule NULL
     incr cleared

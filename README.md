@@ -20,7 +20,10 @@ registers and on 16 DRC markers where the double-width clock wire jogs; each
 stands in `signoff/pending` with its figure (see Open items). Its two other
 failures, two unread APB address bits and the phase code's output hold in
 shift, are fixed in the configuration and constraints and passed a run of
-those checks alone (signoff-top-1b).
+those checks alone (signoff-top-1b). A trial of the flow's next fixes from the
+same placement (route-top-5, see its record) met hold (+7.2 ps at FF),
+slew, DRC and the flat clock skew at SS (91.3 ps); the whole run of a top
+rebuilt with them is the next step.
 
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
 a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
@@ -116,8 +119,10 @@ inputs, so a stage reruns only when something it reads has changed.
 - Top clock-pin slew at TT: 69 ps against 60 at five APB registers.
 - Top DRC: 16 markers of M6.W.3 and M7.W.3. The double-width clock wire is
   an even multiple of the minimum width, which the deck forbids where the
-  wire jogs across the layer's preferred direction. A width that is no even
-  multiple (three times the minimum, say) avoids it.
+  wire jogs across the layer's preferred direction. The flow now draws it at
+  three times the minimum, which left none in the trial route-top-5.
+- The trial route-top-5 met hold, slew, DRC and the flat skew; the top's next
+  whole run, on a build made with those changes, decides the rows above.
 - The top's tree reaches the tile pins at 323 to 341 ps at SS, over the
   plan's 300 ps split; the tile's own 188.5 ps keeps the total inside 595 ps.
 - The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
