@@ -125,4 +125,9 @@ inputs, so a stage reruns only when something it reads has changed.
   whole run, on a build made with those changes, decides the rows above.
 - The top's tree reaches the tile pins at 323 to 341 ps at SS, over the
   plan's 300 ps split; the tile's own 188.5 ps keeps the total inside 595 ps.
+- The floorplan check reads the placed top only, so the delay cells that the
+  clock-tree stage puts ahead of the tiles' `scan_in` pins in the north
+  margin are not judged by its rule for that margin.
+- `build/cdr_top` holds route-top-4, made before the last flow change; the
+  next `make top` rebuilds it from the clock tree.
 - The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
