@@ -63,12 +63,11 @@ set_input_delay {*}$apb_mean -min 0 $apb_inputs
 set_output_delay {*}$apb_mean -max 4000 $apb_outputs
 set_output_delay {*}$apb_mean -min 0 $apb_outputs
 
-# The interpolator is clocked by dsp_clk as it arrives at the corner in every
-# mode, so the phase code counts from the clock pin here too. Its register is
-# clocked ahead of the mean arrival, and against the mean it missed hold by up
-# to 6.9 ps at FF (run signoff-top-1).
-set_output_delay -clock dsp_clk -max 4000 [get_ports {pi_code[*]}]
-set_output_delay -clock dsp_clk -min 0 [get_ports {pi_code[*]}]
+# The phase code has no shift budget of its own in the specification, so it
+# counts from the mean arrival like every other port here, although its
+# register is clocked ahead of the mean for the functional budget from the pin.
+set_output_delay {*}$dsp_mean -max 4000 [get_ports {pi_code[*]}]
+set_output_delay {*}$dsp_mean -min 0 [get_ports {pi_code[*]}]
 
 # Reset pins
 # Both resets are asynchronous at the pins. With test_mode high they reach the

@@ -41,14 +41,6 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.54]
 
-# The phase code counts from the clock pin in shift too, as the interpolator
-# is clocked there in every mode.
-[[timing.port]]
-name = "pi_code*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-against = "pin"
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -66,7 +58,7 @@ load_ff = 4.0
 # and not from the mean arrival (the specification's timing targets).
 [[timing.offset]]
 name = ["u_loop_filter.phase*"]
-reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 65 ps ahead of the mean arrival, inside the 100 ps window of the DSP registers"
+reason = "the phase accumulator's top byte drives pi_code, whose budget counts from the clock pin, so its tap is clocked 42 ps ahead of the mean arrival at SS, inside the 100 ps window of the DSP registers"
 
 # The APB side takes 32-bit, word-aligned accesses and decodes PADDR[15:2]
 # (interface document, register map), so the two low address bits are unread.

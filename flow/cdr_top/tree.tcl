@@ -6,8 +6,8 @@
 # see the clock one tile insertion later. Each register tap is therefore delayed
 # by BUFx2 stages, put in one at a time between the branch and the tap, until its
 # registers' mean arrival at SS is within half a stage of the tile pin's arrival
-# plus the tile's mean insertion. The phase-code tap stops 65 ps short of that, which
-# still keeps every DSP register inside the 100 ps skew window.
+# plus the tile's mean insertion. The phase-code tap stops 42 ps short of that, which
+# keeps every DSP register inside the 100 ps skew window.
 
 # The tile's insertion at SS, midway between its earliest and latest register,
 # from the clock pin's clock-tree arcs in its Liberty view
@@ -36,12 +36,23 @@ proc slow_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# How early the phase-code tap is set weighs two checks of the same path: the
+# pi_code budget of functional mode counts from the clock pin, which an early
+# tap helps at SS, and the shift budget counts from the mean arrival, with a
+# hold check that an early tap hurts at FF. At 65 ps the routed trial
+# route-top-5 had +21.5 ps of setup and -2.9 ps of shift hold. With the last
+# stage trimmed, 42 ps gave -11.8 ps and +8.6 ps on placement parasitics
+# (development run cts-top-6b), where routing has added about 20 ps of setup
+# and moved hold by less than 1 ps; 36 ps gave -17.5 and +10.5 (cts-top-6a).
+set phase_early 42e-12
 set block [ord::get_db_block]
+set ::clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set stages 0
 dict for {t groups} $::clock_taps {
   set tile_arrival [slow_arrival [list [dict get $::clock_tile_pins $t]]]
   dict for {group pins} $groups {
-    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? 65e-12 : 0)}]
+    set target [expr {$tile_arrival + $tile_insertion - ($group eq "phase_code" ? $phase_early : 0)}]
     set tap [dict get $::clock_tap_nets $t $group]
     set head [[[$block findNet $tap] getFirstOutput] getInst]
     set location [$head getLocation]
@@ -59,8 +70,26 @@ dict for {t groups} $::clock_taps {
       set arrival [expr {$arrival + $step}]
       incr stages
     }
-    puts [format "tree: tile %2d %-10s registers %7.1f ps, tile pin %7.1f ps" $t $group \
-      [expr {$arrival * 1e12}] [expr {$tile_arrival * 1e12}]]
+    # The last stage, or the tap if none was added, takes the buffer of the
+    # list whose arrival lies nearest the target, since one BUFx2 stage moves
+    # the registers by 20 to 40 ps at SS. The parasitics are estimated again
+    # after each swap, since replace_cell drops those of the cell's nets.
+    set best [[$head getMaster] getName]
+    set best_error [expr {abs($target - $arrival)}]
+    foreach cell $::clock_trim_cells {
+      replace_cell [$head getName] $cell
+      estimate_parasitics -placement
+      set error [expr {abs($target - [slow_arrival $pins])}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell [$head getName] $best
+    estimate_parasitics -placement
+    set arrival [slow_arrival $pins]
+    puts [format "tree: tile %2d %-10s registers %7.1f ps, target %7.1f ps, tile pin %7.1f ps, last stage %s" $t $group \
+      [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {$tile_arrival * 1e12}] $best]
   }
 }
 # The delay stages' nets took the branch's wide rule from the net that
@@ -78,6 +107,82 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 puts "tree: $stages delay stages, $cleared of their nets back on the default rule"
+
+# APB clock leaves
+# The tree builder put the four tile-select registers of the APB side on a leaf
+# whose buffer stands 80 um away, with other sinks 45 um to its other side, and
+# they saw 69.8 ps of clock slew at TT against the limit of 60 ps (trial
+# route-top-5). A leaf's sinks are grouped along the strip, each group at most
+# 40 um wide. The group nearest the leaf buffer stays on it, and each other
+# group gets a buffer of the same kind beside it, fed from the leaf buffer's
+# own input, so that every register keeps the same number of stages.
+proc split_far_sinks {clock limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match "clknet_*_${clock}" [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set feed [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] x0 y0
+    # Sinks in groups along x, each at most the limit wide
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index 0 $sinks] {
+      if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $limit} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} continue
+    # The group nearest the leaf buffer stays on it
+    set nearest 0
+    set distance {}
+    foreach group $groups {
+      set centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+      lappend distance [expr {abs($centre - $x0)}]
+    }
+    set nearest [lsearch -exact $distance [tcl::mathfunc::min {*}$distance]]
+    set index 0
+    foreach group $groups {
+      if {$index != $nearest} {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+          set iterm [lindex $sink 1]
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set n [llength $pins]
+        set buffer [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [[$leaf getMaster] getName] \
+          -buffer_name clock_near -location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]]]
+        # Fed from the leaf buffer's own input, so that it is a stage alike
+        set input [get_pins [get_full_name $buffer]/A]
+        disconnect_pin [$net getName] $input
+        connect_pin [$feed getName] $input
+        incr moved $n
+        puts "tree: $n sinks of [$net getName] moved to [get_full_name $buffer]"
+      }
+      incr index
+    }
+  }
+  return $moved
+}
+set moved [split_far_sinks apb_pclk 40]
+estimate_parasitics -placement
+puts "tree: $moved APB clock sinks moved to a buffer beside them"
 
 # Delay cells on the ADC samples and on the tiles' chain inputs
 # A sample may change right at the mean clock arrival, and OpenSTA gives a port's
