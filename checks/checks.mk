@@ -10,9 +10,10 @@ CHECK_TILE_SPEF ?= $(wildcard $(DIR_cdr_tile)/results/6_final.spef)
 CHECK_TOP_SPEF ?= $(wildcard $(DIR_cdr_top)/results/6_final.spef)
 check_spef = $(if $(and $(CHECK_TILE_SPEF),$(CHECK_TOP_SPEF)),$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF))
 
-.PHONY: checks check-scan-shift check-scan-shift-cut check-flat-timing check-clock-tree check-floorplan-summary
+.PHONY: checks check-scan-shift check-scan-shift-cut check-flat-timing check-clock-tree check-floorplan-summary \
+	check-floorplan-routed check-floorplan-routed-bad
 
-checks: check-scan-shift check-flat-timing check-clock-tree check-floorplan-summary
+checks: check-scan-shift check-flat-timing check-clock-tree check-floorplan-summary check-floorplan-routed
 
 check-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) ./checks/scan_shift.sh $(CHECK_TILE_DB) $(CHECK_TOP_DB)
@@ -30,3 +31,18 @@ check-clock-tree:
 check-floorplan-summary:
 	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
 	  openroad -no_splash -exit -threads 1 checks/floorplan_summary.tcl
+
+# The top's floorplan rules on its newest database, which after routing holds
+# the delay cells and repair buffers that the clock-tree stage adds
+check-floorplan-routed:
+	$(MAKE) check-floorplan-top FLOORPLAN_DB=$(abspath $(CHECK_TOP_DB))
+
+# Must fail: the same database with a loop-filter register moved into the
+# north margin
+check-floorplan-routed-bad:
+	mkdir -p $(BUILD)/checks
+	TOP_DB=$(CHECK_TOP_DB) BAD_DB=$(BUILD)/checks/floorplan_bad.odb \
+	  openroad -no_splash -exit -threads 1 checks/floorplan_bad_db.tcl
+	$(MAKE) check-floorplan-top FLOORPLAN_DB=$(BUILD)/checks/floorplan_bad.odb > $(BUILD)/checks/floorplan_bad.log 2>&1; \
+	  status=$$?; grep '^FAIL no cell beside the tiles' $(BUILD)/checks/floorplan_bad.log; \
+	  grep -q '^FAIL no cell beside the tiles' $(BUILD)/checks/floorplan_bad.log && test $$status -ne 0

@@ -1,6 +1,12 @@
 # Floorplan and scan targets of a placed block, and the flow settings behind them
+#
+# FLOORPLAN_DB names another database of the block, such as the routed one.
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+if {[info exists ::env(FLOORPLAN_DB)] && $::env(FLOORPLAN_DB) ne ""} {
+  read_db $::env(FLOORPLAN_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
 
 set block [ord::get_db_block]
 set design [$block getName]
@@ -391,7 +397,8 @@ if {$design eq "cdr_top"} {
   result [expr {[llength $misplaced] == 0}] "tiles in symbol order, R0, fixed, channels of 10 um at most $misplaced"
 
   set strip [um [[[lindex $tiles 0 2] getBBox] yMin]]
-  set tiles_top [um [[[lindex $tiles 0 2] getBBox] yMax]]
+  set ::tiles_top [um [[[lindex $tiles 0 2] getBBox] yMax]]
+  set tiles_top $::tiles_top
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -402,29 +409,62 @@ if {$design eq "cdr_top"} {
   }
   result $covered "a placement blockage covers the tiles, channels and east margin"
 
-  # Beside the tiles no cell; above them, in the north margin, only buffers
-  # whose net reaches a top port
+  # Beside the tiles no cell. Above them, in the north margin, only port
+  # buffers, whose net reaches a top port, and buffers and delay cells whose
+  # nets join only tile pins and other such cells in the margin, between a
+  # port buffer and a tile. The routed block adds fill, decap and tap cells
+  # there.
+  proc passing {master} {
+    return [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]]}]
+  }
+  proc filler {master} {
+    foreach pattern {FILLER* DECAP* TAPCELL*} {
+      if {[string match $pattern [$master getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc in_margin {inst} {
+    return [expr {[um [[$inst getBBox] yMin]] >= $::tiles_top}]
+  }
   set intruders {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [filler $master]} continue
     set box [$inst getBBox]
     if {[um [$box xMin]] < $column || [um [$box yMax]] <= $strip} continue
-    set port_buffer 0
-    if {[um [$box yMin]] >= $tiles_top && [string match BUF* [$master getName]]} {
+    set allowed 0
+    if {[in_margin $inst] && [passing $master]} {
+      set port_buffer 0
+      set between 1
       foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        if {$net eq "NULL"} {
+          set between 0
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
           set port_buffer 1
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} continue
+          if {![passing [$other_inst getMaster]] || ![in_margin $other_inst]} {
+            set between 0
+          }
         }
       }
+      set allowed [expr {$port_buffer || $between}]
     }
-    if {!$port_buffer} {
+    if {!$allowed} {
       lappend intruders [$inst getName]
     }
   }
   result [expr {[llength $intruders] == 0}] \
-    "no cell beside the tiles, and above them port buffers only ([llength $intruders] found: [lrange $intruders 0 4])"
+    "no cell beside the tiles, and above them only buffers and delay cells between ports and tile pins ([llength $intruders] found: [lrange $intruders 0 4])"
 }
 
 puts "check_floorplan: $design, $failures failed"

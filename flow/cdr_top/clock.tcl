@@ -101,7 +101,16 @@ proc node_loads {first last} {
 # Trunk
 # Repeaters from the pin to the middle, at most 200 um apart, halfway up the strip.
 # The trunk and the tree take SLVT buffers, which are a few dozen cells of the 32%
-# that SLVT may hold.
+# that SLVT may hold. The wire's resistance, not the driver's, sets each
+# segment's delay, and a buffer with a light output stage is the fastest. On
+# placement parasitics the tile pins saw the clock at 345 to 358 ps with
+# BUFx24, 328 to 335 with BUFx16f and 323 to 330 with BUFx12f (development runs
+# cts-top-6b, 7a and 7b), and at the first four tiles at 407 to 413 with BUFx8,
+# 366 to 372 with BUFx10, 384 to 392 with BUFx6f and 370 to 376 with BUFx12
+# (cts-top-7c to 7f, stopped there). Repeaters every 100 um along the trunk and
+# the long branches, BUFx24 all through, gave 367 ps, and every 70 um 428 ps
+# (cts-top-5a and 5b): each stage adds more delay than the wire it shortens saves.
+set clock_cell BUFx12f_ASAP7_75t_SL
 set strip_y 9.0
 set pin_box [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
 set start [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -110,7 +119,7 @@ set count [expr {int(ceil(($middle - $start) / 200.0)) + 1}]
 set net dsp_clk
 for {set i 0} {$i < $count} {incr i} {
   set x [expr {$start + $i * ($middle - $start) / ($count - 1)}]
-  set net [clock_buffer $net {} BUFx24_ASAP7_75t_SL $x $strip_y clock_trunk]
+  set net [clock_buffer $net {} $clock_cell $x $strip_y clock_trunk]
   assign_ndr -ndr clock_wide -net $net
 }
 puts [format "clock: trunk of %d buffers to %.1f um" $count $middle]
@@ -137,7 +146,7 @@ while {[llength $level_nets]} {
         continue
       }
       set x [expr {([dict get $tile_x $low] + [dict get $tile_x $high]) / 2}]
-      set branch [clock_buffer $net [node_loads $low $high] BUFx24_ASAP7_75t_SL $x $strip_y clock_branch]
+      set branch [clock_buffer $net [node_loads $low $high] $clock_cell $x $strip_y clock_branch]
       assign_ndr -ndr clock_wide -net $branch
       lappend next [list $low $high $branch]
     }

@@ -41,9 +41,11 @@ proc slow_arrival {pins} {
 # tap helps at SS, and the shift budget counts from the mean arrival, with a
 # hold check that an early tap hurts at FF. At 65 ps the routed trial
 # route-top-5 had +21.5 ps of setup and -2.9 ps of shift hold. With the last
-# stage trimmed, 42 ps gave -11.8 ps and +8.6 ps on placement parasitics
-# (development run cts-top-6b), where routing has added about 20 ps of setup
-# and moved hold by less than 1 ps; 36 ps gave -17.5 and +10.5 (cts-top-6a).
+# stage trimmed and the BUFx24 tree, 42 ps gave -11.8 ps and +8.6 ps on
+# placement parasitics (development run cts-top-6b), and 36 ps -17.5 and +10.5
+# (cts-top-6a); routing has added about 20 ps of setup there and moved hold by
+# less than 1 ps. With the BUFx12f tree of clock.tcl, 42 ps gave +16.6 and
+# +12.9 (cts-top-7b).
 set phase_early 42e-12
 set block [ord::get_db_block]
 set ::clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
