@@ -111,7 +111,17 @@ proc node_loads {first last} {
 # the long branches, BUFx24 all through, gave 367 ps, and every 70 um 428 ps
 # (cts-top-5a and 5b): each stage adds more delay than the wire it shortens saves.
 set clock_cell BUFx12f_ASAP7_75t_SL
-set strip_y 9.0
+# The trunk runs along the bottom of the strip and the tree along its top.
+# With both at mid-height, the west level-1 branch, which runs back over the
+# same stretch as the trunk's last segment, came out 14.7 ps slower than the
+# east one after extraction (route-top-6), and hold across tiles 7 and 8 fell
+# to +1.5 ps. Three times the spacing for the trunk would have kept them
+# apart too, but global routing then stopped on an edge count past its limit
+# (GRT-0228, development runs grt-top-8a and 8b at three and four times).
+# From the last trunk buffer the shortest tree to the two level-1 buffers
+# rises at once to the tree's height.
+set trunk_y 2.0
+set tree_y 15.0
 set pin_box [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
 set start [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set middle [expr {([dict get $tile_x 7] + [dict get $tile_x 8]) / 2}]
@@ -119,7 +129,7 @@ set count [expr {int(ceil(($middle - $start) / 200.0)) + 1}]
 set net dsp_clk
 for {set i 0} {$i < $count} {incr i} {
   set x [expr {$start + $i * ($middle - $start) / ($count - 1)}]
-  set net [clock_buffer $net {} $clock_cell $x $strip_y clock_trunk]
+  set net [clock_buffer $net {} $clock_cell $x $trunk_y clock_trunk]
   assign_ndr -ndr clock_wide -net $net
 }
 puts [format "clock: trunk of %d buffers to %.1f um" $count $middle]
@@ -146,7 +156,7 @@ while {[llength $level_nets]} {
         continue
       }
       set x [expr {([dict get $tile_x $low] + [dict get $tile_x $high]) / 2}]
-      set branch [clock_buffer $net [node_loads $low $high] $clock_cell $x $strip_y clock_branch]
+      set branch [clock_buffer $net [node_loads $low $high] $clock_cell $x $tree_y clock_branch]
       assign_ndr -ndr clock_wide -net $branch
       lappend next [list $low $high $branch]
     }

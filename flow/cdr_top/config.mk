@@ -51,11 +51,16 @@ export SCAN_PIN_SIDE = west
 # Repair after the tree
 # The phase code's path to its pins is the top's tightest, and repair keeps 20
 # ps of setup in hand there, so that routing does not take it below zero.
-# Hold keeps 20 ps too: with 10, the extraction put three scan links between
-# the tree's two halves 5.4 ps short at FF (run signoff-top-1), and with 20
-# the trial route-top-5 kept +7.2 ps. Design repair keeps a 30% slew margin:
-# without it 14 long nets came out over the 0.32 ns limit at SS, worst 0.455
-# ns (signoff-top-1), and with it none did in the trial.
+# Hold keeps 20 ps. With 10 ps, three scan links across tiles 7 and 8 ended
+# 5.4 ps short at FF (run signoff-top-1); with 20 the routed top kept +7.2 ps
+# (trial route-top-5), and then +1.5 ps with the BUFx12f tree, whose tile pins
+# spread 28 ps after extraction against 6.4 ps on placement parasitics
+# (route-top-6; clock.tcl now spaces the trunk wider for that). With 30 ps,
+# repair stopped at its limit of inserted buffers (RSZ-0060 after 2,831 hold
+# buffers, run cts-top-8). Design repair keeps a 30% slew margin: without it
+# 14 long nets came out over the 0.32 ns limit at SS, worst 0.455 ns
+# (signoff-top-1); with it one did, at 0.327 ns (signoff-top-3), and tree.tcl
+# now adds repeaters to wire over 150 um as well.
 ifeq ($(AFTER_PLACE),1)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20

@@ -218,3 +218,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cdr_tile" *] -
 }
 estimate_parasitics -placement
 puts "tree: $delays delay cells on the ADC samples, $chain_delays on the tiles' chain inputs"
+
+# Repeaters on long nets
+# Nets from the middle of the strip to distant tiles ran over 200 um
+# unbuffered, and after extraction an INVx2 driving 214 um of wire to tile 3
+# came out at 0.327 ns of slew against 0.32 at SS (run signoff-top-3), where the
+# placement estimate had kept it inside the slew margin. Wire over 150 um gets
+# repeaters here, ahead of the repair that follows the tree.
+set_propagated_clock [all_clocks]
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -verbose
+estimate_parasitics -placement
