@@ -13,19 +13,21 @@ Clocks
 ======
 
 ``dsp_clk`` (830.08 MHz) comes from the ADC divider and enters at the
-south-west corner. A trunk of three BUFx24 runs east in the south strip to the
-middle of the row, and a balanced tree of three buffer levels on double-width
-M6 and M7 reaches the tiles' clock pins in pairs. The top's own registers hang
-from taps delayed by the tiles' insertion. As routed (runs route-top-4 and
-checks-final), the tile pins see the clock 323 to 341 ps after the block's
-pin at SS, and the DSP registers of both levels 460 to 562 ps after it (SS,
-5% OCV), a spread of 101.7 ps against the 100 ps target; at FF 336 to 410
-ps. The ADC retimer and the PCS partition should be lined up with the block's
-mean insertion, because the sample and decision budgets count from it. The
-interpolator beside the corner is clocked by ``dsp_clk`` as it arrives at
-the pin, and the ``pi_code`` budget counts from that pin; the phase-code
-registers are therefore clocked 65 ps ahead of the mean, at the early end of
-the window, and sit at the corner next to the pins.
+south-west corner. A trunk of three BUFx12f runs east along the bottom of the
+south strip to the middle of the row, and a balanced tree of three buffer
+levels along the top of the strip, on double-width M6 and M7, reaches the
+tiles' clock pins in pairs. The top's own registers hang from taps delayed by
+the tiles' insertion. As routed (runs route-top-7 and checks-route-top-7),
+the tile pins see the clock 259 to 273 ps after the block's pin at SS, and the
+DSP registers of both levels 416 to 493 ps after it (SS, 5% OCV), a spread of
+76.5 ps against the 100 ps target; at FF 292 to 347 ps. The ADC retimer and
+the PCS partition should be lined up with the block's mean insertion, because
+the sample and decision budgets count from it. The interpolator beside the
+corner is clocked by ``dsp_clk`` as it arrives at the pin, and the
+``pi_code`` budget counts from that pin; the phase-code registers are
+therefore clocked 42 ps ahead of the mean at SS, at the early end of the
+window, and sit at the corner next to the pins. In scan shift the phase code
+is timed from the mean arrival like every other port.
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``dsp_clk`` and clocks only the APB
 side of the register crossing in the west column. Both clocks run at 100 MHz

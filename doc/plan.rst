@@ -459,14 +459,16 @@ at tile 15, so the budget is split: at most 300 ps from the clock pin to each
 tile's clock pin and at most 200 ps inside the tile.
 
 As built, the tile's tree uses SLVT buffers and reaches its registers at
-145.6 to 188.5 ps at SS (run route-tile-2). The top's trunk of three BUFx24
-and its three branch levels reach the tile pins at 323 to 341 ps (run
-route-top-4), over the 300 ps split: the extraction gives the double-width
-trunk the layer's full resistance per um, and with six large buffers in
-series the wire cannot come down much further. The total stays inside 595
-ps (561.7 ps at the latest register, with 5% OCV), and the window of all DSP
-registers measured 101.7 ps, 1.7 ps over its limit (the project's flat clock
-check, run checks-final).
+145.6 to 188.5 ps at SS (run route-tile-2). The top's trunk of three BUFx12f
+(SLVT) runs along the bottom of the south strip, and its three branch levels
+along the top of the strip reach the tile pins at 259.0 to 273.1 ps at SS
+(run route-top-7), inside the 300 ps split. The double-width wire gets the
+layer's full resistance per um in the extraction, so the wire sets each
+segment's delay: a buffer with a light output stage is faster there than a
+BUFx24, and repeaters every 100 um made the tree slower, not faster. Over all
+33,646 DSP registers of both levels, the project's flat clock check measured
+416.3 to 492.9 ps of insertion and 76.5 ps of skew at SS, 61.2 ps at TT and
+54.8 ps at FF (run checks-route-top-7).
 
 The interpolator beside the corner is clocked by the clock as it arrives
 there, so the ``pi_code`` budget counts from the clock pin. The loop

@@ -45,11 +45,19 @@ route-top-5           top     GDS          +21.5     0         +7.2      0      
 signoff-top-2a        top     sign-off     +21.5     0         +7.2      --        --     --           Top: clock tree, routing
 signoff-top-2b        top     sign-off     --        --        --        --        0      --           Top: clock tree, routing
 checks-final          both    own checks   +35.6     0         -5.9      --        --     --           Top: clock tree, routing
+route-top-6           top     GDS          +56.0     0         +1.5      0         0      1,719.0      Top: clock tree, routing
+signoff-top-3         top     sign-off     +56.0     0         +1.5      --        0      1,719.0      Top: clock tree, routing
+cts-top-8             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
+route-top-7           top     GDS          +53.5     0         +0.6      0         0      1,756.3      Top: clock tree, routing
+signoff-top-4         top     sign-off     +53.5     0         +0.6      --        0      1,756.3      Top: clock tree, routing
+checks-route-top-7    both    own checks   +22.5     0         +0.1      --        --     --           Top: clock tree, routing
 ====================  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out
 fill and taps. The top's area is its own logic, without the tiles. For
 route-top-1 the DRC column gives the router's violations when the run was
 stopped. route-top-2's figures are left out, because its final report read
-the SPEF wrongly (see the record). Runs named in a record but missing here
+the SPEF wrongly (see the record). For signoff-top-4 the DRC column gives the
+deck's judged markers; its routing check found one Corner_Spacing marker on
+M4 that the router had not reported. Runs named in a record but missing here
 ran in a scratch build folder for development.

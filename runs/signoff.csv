@@ -15,16 +15,16 @@ cdr_tile,timed_endpoints,8140
 cdr_tile,wire_length_um,107067
 cdr_top,bench_phase_latency_cycles,12
 cdr_top,bench_words_per_cycle,1
-cdr_top,cell_area_um2,1619.72
+cdr_top,cell_area_um2,1756.29
 cdr_top,core_area_um2,118060
 cdr_top,die_area_um2,118581
 cdr_top,excepted_endpoints,482
 cdr_top,exceptions,22
-cdr_top,hold_slack_ns,-0.006901
+cdr_top,hold_slack_ns,0.000571
 cdr_top,max_delays_ns,11.2047
 cdr_top,period_ns,1.2047
-cdr_top,power_mw,60.9329
-cdr_top,setup_slack_ns,0.035547
+cdr_top,power_mw,60.9406
+cdr_top,setup_slack_ns,0.053509
 cdr_top,synth_cells,7280
 cdr_top,timed_endpoints,11340
-cdr_top,wire_length_um,241291
+cdr_top,wire_length_um,243112

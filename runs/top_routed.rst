@@ -79,9 +79,8 @@ Global routing had no overflow (M4 the busiest at 16%), and detailed routing
 ended with no violation. The flow's final report, on extracted parasitics:
 setup +35.5 ps at SS, hold -5.4 ps at FF (three endpoints, TNS -9.7 ps), 11,927
 cells and 1,619.7 um2 of the top's own cells. The tile pins see the clock at
-323.0 to 341.3 ps at SS, and the top's registers at 432.3 to 508.3 ps.
-
-.. image:: cdr_top_routed.png
+323.0 to 341.3 ps at SS, and the top's registers at 432.3 to 508.3 ps. (Its
+layout picture was replaced by route-top-7's, below.)
 
 Sign-off (signoff-top-1)
 ========================
@@ -189,3 +188,183 @@ clock check on the trial and the routed tile passed at every corner: skew
 The flow now carries these changes. The whole run on a top rebuilt with them
 (``make top``, 8 threads) is the next step; until it has run, the rows of
 signoff-top-1 stay in ``signoff/pending``.
+
+Phase code, clock buffers and APB leaves (route-top-6)
+======================================================
+
+signoff 1.6d refuses a port's ``against`` outside the specification's
+limits, so the shift constraints now time ``pi_code`` from the mean arrival,
+like every other port in shift. Against the mean, the phase-code register,
+clocked 65 ps early, missed that hold by 2.9 ps at FF on the trial
+route-top-5 (a probe in OpenSTA on its extracted parasitics), which had +21.5
+ps of setup on the functional budget from the pin.
+
+Development runs from the placement of route-top-4, in a scratch build folder,
+through the clock-tree stage (figures on placement parasitics):
+
+* cts-top-5a and 5b: repeaters every 100 and 70 um along the trunk and the
+  long branches, BUFx24 all through. The tile pins saw the clock at 365 to
+  372 and 421 to 429 ps, against 351 to 358 ps with the trunk of three
+  buffers: each stage adds more delay than the wire it shortens saves. Both
+  stopped later in the stage, in a first version of the APB split
+  (EST-0104).
+* cts-top-6a and 6b: each tap's last delay stage is now trimmed from a list
+  of buffers and delay cells to the arrival nearest its target, since one
+  BUFx2 stage moves its registers by 20 to 40 ps. With the phase tap 36 and
+  42 ps early, the ``pi_code`` setup was -17.5 and -11.8 ps and the shift
+  hold at FF +10.5 and +8.6 ps. The same probe read +1.3 and -3.2 ps on the
+  tree-stage database of route-top-5, which routed to +21.5 and -2.9.
+* cts-top-7a to 7f: the trunk's and the tree's buffer. The tile pins saw the
+  clock at 328 to 335 ps with BUFx16f and 323 to 330 ps with BUFx12f; at the
+  first four tiles, 407 to 413 ps with BUFx8, 366 to 372 with BUFx10, 384 to
+  392 with BUFx6f and 370 to 376 with BUFx12 (those four stopped there). With
+  BUFx12f and the phase tap 42 ps early, ``pi_code`` had +16.6 ps of setup and
+  +12.9 ps of shift hold at FF. The flow takes BUFx12f.
+* The APB leaves: the tree builder had put the four tile-select registers on
+  a leaf whose buffer stood 80 um west of them, with other sinks 45 um to its
+  west. ``tree.tcl`` now cuts each APB leaf into groups at most 40 um wide
+  and gives each group but the nearest a buffer of the leaf's kind beside it,
+  fed from the leaf buffer's input: 17 registers moved to three buffers, and
+  the worst clock-pin slew at TT came to 21 ps.
+
+route-top-6 (``make top``, 8 threads) had no global-routing overflow (M4 the
+busiest at 16%) and no router violation. The flow's final report: setup +56.0
+ps at SS, hold +1.5 ps at FF, 13,284 cells and 1,719.0 um2 of the top's own
+cells. The tile pins see the clock at 268.8 to 296.8 ps at SS, inside the
+plan's 300 ps, and the top's registers at 411.4 to 465.2 ps. After
+extraction the tree's west half came out later than the east half: the west
+level-1 branch buffer at 221.4 ps and the east one at 206.7 ps, from the
+same trunk buffer at 147.0 ps, and the tile pins at 290.2 to 296.8 ps in the
+west half against 268.8 to 277.1 ps in the east. The west level-1 branch runs
+back along the same stretch of the strip as the trunk's last segment. On
+placement parasitics the tile pins had spread 6.4 ps.
+
+Sign-off (signoff-top-3)
+========================
+
+``signoff run signoff/cdr_top.toml --record`` ran whole on route-top-6 with 8
+threads. 25 checks passed, among them slack in both modes at every corner
+(hold +1.5 ps at FF on a scan link from a capture flop under tile 8 to the
+carry prefix, shift output hold of ``pi_code`` +11.2 ps at FF, setup +56.0 ps
+on ``pi_code``), clocks (APB clock-pin slew at TT 25.3 ps), IR drop (0.83% on
+VDD, 0.75% on VSS), LVS, coverage (99.7% of lines, 99.3% of branches),
+mutants (100% and 95%), power (60.9 mW) and levels. The deck found no judged
+marker in its 247 windows. Its failures:
+
+* ``electrical``: one pin over the slew limit at SS in both modes, ``_06146_/Y``
+  at 0.327 ns against 0.32: an INVx2 in the middle of the strip driving 214 um
+  of wire (48 fF) to ``carry_table[5]`` of tile 3. Open under its pending row.
+* ``slack``, ``clocks`` and ``drc`` failed only on their pending rows for hold,
+  clock-pin slew and the clock rule's DRC markers, under which nothing fails
+  any more; the rows are removed.
+
+Excerpt of its verdict lines::
+
+    OPEN  electrical   11 of 13 items passed
+    FAIL  slack        30 of 31 items passed
+            fail pending/hold/*: nothing fails under the pending row cdr_top:slack:hold/*: remove the row
+    FAIL  clocks       16 of 17 items passed
+    FAIL  drc          3 of 4 items passed, 2177 s
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL cdr_top (not signed off): 25 passed; failed: drc, slack, clocks; open: electrical
+
+What followed:
+
+* The tree stage now adds repeaters to wire over 150 um (``tree.tcl``): about
+  150 buffers on placement parasitics, with the tree-stage figures otherwise
+  unchanged (development run cts-top-8a).
+* cts-top-8 (``make top``) raised the hold margin of repair from 20 to 30 ps
+  and stopped at the repair's limit of inserted buffers (RSZ-0060 after 2,831
+  hold buffers, -31.8 ps left on a loop-filter scan input). The margin is
+  back at 20 ps.
+* To keep the west level-1 branch away from the trunk, a rule with three and
+  four times the spacing for the trunk's nets was tried on the tree-stage
+  database (development runs grt-top-8a and 8b): global routing stopped both
+  times on an edge count past its limit (GRT-0228), and with twice the
+  spacing it ran on. The trunk now runs along the bottom of the strip (2 um)
+  and the tree along its top (15 um), so that the shortest tree from the last
+  trunk buffer rises at once to the level-1 branches.
+
+Routed top (route-top-7)
+========================
+
+``make top`` at 8 threads from the placement of place-top-5. Global routing
+had no overflow (M4 the busiest at 16%), and detailed routing ended with no
+violation. The flow's final report, on extracted parasitics: setup +53.5 ps
+at SS, hold +0.6 ps at FF, 13,437 cells and 1,756.3 um2 of the top's own
+cells. The two level-1 branch buffers now see the clock 3.3 ps apart (190.4
+and 187.1 ps at SS, OpenSTA on the routed SPEF), against 14.7 ps in
+route-top-6. The tile pins see the clock at 259.0 to 273.1 ps at SS, inside
+the plan's 300 ps, and the top's registers at 390.8 to 442.1 ps. The tightest
+hold is now between capture flops under neighbouring tiles of one level-2
+branch: 5 to 6 (+0.6 ps) and 12 to 11 (+2.9 ps), whose level-2 and level-3
+branches came out up to 11 ps apart after extraction (228.5 and 239.4 ps at
+the two level-2 buffers of the east half).
+
+.. image:: cdr_top_routed.png
+
+The clock tree of the routed top (OpenROAD's picture of the clock nets, the
+strip only): the trunk along the bottom of the strip from the corner, the
+tree along its top.
+
+.. image:: cdr_top_clock_tree.png
+
+Sign-off (signoff-top-4)
+========================
+
+``signoff run signoff/cdr_top.toml --record`` ran whole on route-top-7 with 8
+threads, after the pending rows that signoff-top-3 no longer failed had been
+removed. It passed 28 checks and failed one:
+
+* ``slack``: met in both modes at every corner. Hold +0.6 ps at FF, on the
+  scan link from ``u_capture.g_tile[5].tile_sample[50]`` to
+  ``u_capture.g_tile[6].tile_sample[0]``; setup +53.5 ps at SS on
+  ``pi_code``.
+* ``electrical``: no pin over a limit (the row for slew was removed).
+* ``clocks``: APB clock-pin slew at TT 26.8 ps; the port registers of
+  ``dsp_clk`` within 13.8 ps of the mean at SS.
+* ``ir``: 0.79% on VDD and 0.74% on VSS against 1.4%.
+* ``drc``: no judged marker in the 247 windows the deck ran on; LVS, levels,
+  goals, coverage (99.7% and 99.3%), mutants (100% and 95%), power (60.9 mW)
+  passed.
+* ``routing``: failed on one Corner_Spacing marker on M4 between ``net3872``
+  (a BUFx2 driving ``reg_wdata[2]`` of tiles 8 to 11) and ``net6686`` (a scan
+  enable branch of ``u_reg_bridge``) at (557.545, 14.820) um. Detailed routing
+  had ended with no violation, and signoff-top-3's layout had none. The
+  marker stands in ``signoff/pending``.
+
+Excerpt of its verdict lines::
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      5 of 6 items passed
+            fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: net3872 and net6686 at 557.545 14.820 um
+    PASS  drc          3 of 3 items passed, 2377 s
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL cdr_top (not signed off): 28 passed; failed: routing
+
+An earlier start of the same run (stopped after its timing checks, since the
+slew row no longer failed) had shown the same routing marker.
+
+Own checks (checks-route-top-7)
+===============================
+
+``make checks`` on the routed tile (route-tile-2) and route-top-7, with their
+SPEF:
+
+* Scan flush through all 144 chains on both routed netlists: pass.
+* Flat timing: setup +22.5 ps at SS (the decision loop's east copy to its
+  west copy), hold +0.1 ps at FF on the same scan link as sign-off's, no
+  failing endpoint. The plan's paths: west copy to tile 0 +148.9 ps setup,
+  prefix stage 6 to stage 7 +17.5 ps hold.
+* Clock arrival over all 33,646 DSP registers: SS 416.3 to 492.9 ps, skew
+  76.5 ps; TT 335.4 to 396.7 ps, skew 61.2 ps; FF 291.8 to 346.6 ps, skew
+  54.8 ps. The phase-code registers are the earliest at every corner.
+* Floorplan rules on the routed top (the north margin's delay cells and fill
+  included): pass. Outline 769.856 x 154.030 um, 4.998 : 1, channels 7.962
+  to 8.010 um; SLVT 9.1% of the tile's cells, 4.2% of the top's, 8.9% of all
+  376,509.
+* ``make check-floorplan-routed-bad``, which moves a loop-filter register into
+  the north margin of a copy of the routed top, saw that rule fail, as it
+  must (run on route-top-5's database).

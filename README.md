@@ -11,19 +11,17 @@ APB3 register block. The tile is hardened once and placed sixteen times.
 
 ![cdr_top routed](runs/cdr_top_routed.png)
 
-**Status: the tile is signed off; the top is not.** `signoff run
-signoff/cdr_tile.toml` gave `SIGNOFF PASS cdr_tile: 27 passed` (run
-signoff-tile-3). Both levels are routed to GDS from a clean `make tile top`.
-The top's whole run (signoff-top-1) fails on hold by 5.4 ps at FF on three
-scan links, on slew at 14 long nets, on clock-pin slew at TT at five APB
-registers and on 16 DRC markers where the double-width clock wire jogs; each
-stands in `signoff/pending` with its figure (see Open items). Its two other
-failures, two unread APB address bits and the phase code's output hold in
-shift, are fixed in the configuration and constraints and passed a run of
-those checks alone (signoff-top-1b). A trial of the flow's next fixes from the
-same placement (route-top-5, see its record) met hold (+7.2 ps at FF),
-slew, DRC and the flat clock skew at SS (91.3 ps); the whole run of a top
-rebuilt with them is the next step.
+**Status: the tile is signed off; the top misses by one routing marker.**
+`signoff run signoff/cdr_tile.toml` gave `SIGNOFF PASS cdr_tile: 27 passed`
+(run signoff-tile-3). Both levels are routed to GDS from a clean `make tile
+top`. The top's whole run on route-top-7 (signoff-top-4) passed 28 checks,
+among them slack in both modes at every corner, clocks, electrical, DRC in
+its 247 windows, LVS, IR drop, levels and goals, and failed one: the routing
+check found a single Corner_Spacing marker on M4 between two signal nets that
+the detailed router had reported clean. It stands in `signoff/pending` with
+its figure, so the next run reads OPEN until an ECO reroutes one of the two
+nets (see Open items). The project's own checks on both routed levels
+(checks-route-top-7) all pass.
 
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
 a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
@@ -33,31 +31,31 @@ report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +35.5 ps (own registers, tiles by their views) | signoff-tile-3, route-top-4 |
-| Hold at FF | met | tile +5.1 ps; top -5.4 ps on 3 scan links | signoff-tile-3, signoff-top-1 |
-| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 60.9 mW | signoff-tile-3, signoff-top-1 |
+| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +53.5 ps (own registers, tiles by their views) | signoff-tile-3, signoff-top-4 |
+| Hold at FF | met | tile +5.1 ps; top +0.6 ps (a scan link between capture flops under tiles 5 and 6) | signoff-tile-3, signoff-top-4 |
+| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 60.9 mW | signoff-tile-3, signoff-top-4 |
 | Throughput | 1 word per cycle | 1.000 | signoff bench, `+test=workload` |
 | CDR loop latency | at most 16 cycles | 12 | signoff bench, `+test=workload` |
-| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 460.0 to 561.7 ps, skew 101.7 ps (1.7 ps over); FF 335.9 to 409.5 ps, skew 73.6 ps | checks-final |
-| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 323 to 341 ps / 145.6 to 188.5 ps | route-top-4, route-tile-2 |
+| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 416.3 to 492.9 ps, skew 76.5 ps; TT skew 61.2 ps; FF 291.8 to 346.6 ps, skew 54.8 ps | checks-route-top-7 |
+| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 259.0 to 273.1 ps / 145.6 to 188.5 ps | route-top-7, route-tile-2 |
 | Tile utilization | 58% | 55.8% (routed) | signoff-tile-3 |
-| Outline | 5:1, channels at most 10 um | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um | checks-final |
-| Cells | 42,000 per tile, 30,000 top | 22,692 per tile, 11,927 top, 374,999 in all (routed) | signoff-tile-3, route-top-4 |
-| SLVT share | at most 32% | tile 9.1%, top 4.6%, 8.9% of all 374,999 cells | checks-final |
-| Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top 0.91% VDD, 0.78% VSS | signoff-tile-3, signoff-top-1 |
-| DRC, LVS | clean | tile clean; top LVS clean, DRC 16 markers (M6.W.3, M7.W.3) in 247 of 1,232 windows | signoff-tile-3, signoff-top-1 |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff-top-1 |
-| Coverage | 90% lines and branches | top 99.7% / 99.3%, tile 99.3% / 98.0% | signoff-top-1, signoff-tile-3 |
+| Outline | 5:1, channels at most 10 um | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um | checks-route-top-7 |
+| Cells | 42,000 per tile, 30,000 top | 22,692 per tile, 13,437 top, 376,509 in all (routed) | signoff-tile-3, route-top-7 |
+| SLVT share | at most 32% | tile 9.1%, top 4.2%, 8.9% of all 376,509 cells | checks-route-top-7 |
+| Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top 0.79% VDD, 0.74% VSS | signoff-tile-3, signoff-top-4 |
+| DRC, LVS | clean | tile clean; top LVS clean, DRC clean in 247 of 1,232 windows; routing check 1 Corner_Spacing marker on M4 | signoff-tile-3, signoff-top-4 |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff-top-4 |
+| Coverage | 90% lines and branches | top 99.7% / 99.3%, tile 99.3% / 98.0% | signoff-top-4, signoff-tile-3 |
 
-The project's own checks cover what `signoff` does not. Run checks-final
-(`make checks` on both routed levels with their SPEF):
+The project's own checks cover what `signoff` does not. Run
+checks-route-top-7 (`make checks` on both routed levels with their SPEF):
 
 | Check | Result |
 |---|---|
 | Scan flush through all 144 chains, both routed netlists | pass |
-| Flat timing across both levels, SS and FF | setup +35.6 ps at SS passes; hold -5.9 ps at FF on 3 scan links fails |
-| Flat clock insertion and skew, SS, TT and FF | fails at SS by 1.7 ps of skew (table above) |
-| Outline, channels, SLVT share per level and overall | pass |
+| Flat timing across both levels, SS and FF | pass: setup +22.5 ps at SS (decision loop, east copy to west copy), hold +0.1 ps at FF (the same scan link as sign-off's) |
+| Flat clock insertion and skew, SS, TT and FF | pass (table above) |
+| Floorplan rules on the routed top, outline, channels, SLVT share | pass |
 | Four-state Icarus run, no control output unknown after reset | pass (CI, each landing) |
 
 Run names refer to the table in [runs/runs.rst](runs/runs.rst); the tile's
@@ -110,24 +108,13 @@ inputs, so a stage reruns only when something it reads has changed.
 
 `signoff/pending` lists every miss with its figure. In short:
 
-- Top hold at FF: -5.4 ps on three scan links between capture flops under
-  tiles 7 and 8, which the two halves of the clock tree reach 15 to 18 ps
-  apart after extraction. Needs a hold ECO on the routed top.
-- Top slew: 14 long nets over 320 ps at SS (worst 455 ps), among them carry-table bits
-  driven from the middle of the strip to tiles 13 and 14. Needs repeaters
-  (a maximum wire length for repair, then an ECO or a new route).
-- Top clock-pin slew at TT: 69 ps against 60 at five APB registers.
-- Top DRC: 16 markers of M6.W.3 and M7.W.3. The double-width clock wire is
-  an even multiple of the minimum width, which the deck forbids where the
-  wire jogs across the layer's preferred direction. The flow now draws it at
-  three times the minimum, which left none in the trial route-top-5.
-- The trial route-top-5 met hold, slew, DRC and the flat skew; the top's next
-  whole run, on a build made with those changes, decides the rows above.
-- The top's tree reaches the tile pins at 323 to 341 ps at SS, over the
-  plan's 300 ps split; the tile's own 188.5 ps keeps the total inside 595 ps.
-- The floorplan check reads the placed top only, so the delay cells that the
-  clock-tree stage puts ahead of the tiles' `scan_in` pins in the north
-  margin are not judged by its rule for that margin.
-- `build/cdr_top` holds route-top-4, made before the last flow change; the
-  next `make top` rebuilds it from the clock tree.
+- Top routing: one Corner_Spacing marker on M4 between `net3872` and
+  `net6686` at (557.5, 14.8) um (signoff-top-4), where detailed routing
+  reported no violation. It needs an ECO that reroutes one of the two nets
+  on the routed database, run as a stage of its own, and then a whole run.
+- Weakness: hold at FF is met by 0.6 ps in sign-off and 0.1 ps in flat
+  timing, on scan links between capture flops under neighbouring tiles,
+  whose branches of the clock tree come out up to 11 ps apart after
+  extraction while repair saw them on estimated parasitics. A hold ECO on the
+  routed database would give it margin.
 - The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
