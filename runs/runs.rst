@@ -48,6 +48,7 @@ checks-final          both    own checks   +35.6     0         -5.9      --     
 route-top-6           top     GDS          +56.0     0         +1.5      0         0      1,719.0      Top: clock tree, routing
 signoff-top-3         top     sign-off     +56.0     0         +1.5      --        0      1,719.0      Top: clock tree, routing
 cts-top-8             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
+grt-top-8             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
 route-top-7           top     GDS          +53.5     0         +0.6      0         0      1,756.3      Top: clock tree, routing
 signoff-top-4         top     sign-off     +53.5     0         +0.6      --        0      1,756.3      Top: clock tree, routing
 checks-route-top-7    both    own checks   +22.5     0         +0.1      --        --     --           Top: clock tree, routing

@@ -278,11 +278,11 @@ What followed:
   and stopped at the repair's limit of inserted buffers (RSZ-0060 after 2,831
   hold buffers, -31.8 ps left on a loop-filter scan input). The margin is
   back at 20 ps.
-* To keep the west level-1 branch away from the trunk, a rule with three and
-  four times the spacing for the trunk's nets was tried on the tree-stage
-  database (development runs grt-top-8a and 8b): global routing stopped both
-  times on an edge count past its limit (GRT-0228), and with twice the
-  spacing it ran on. The trunk now runs along the bottom of the strip (2 um)
+* To keep the west level-1 branch away from the trunk, a rule with six times
+  the spacing for the trunk's nets was built by ``make top`` (grt-top-8), and
+  global routing stopped on an edge count past its limit (GRT-0228). On its
+  tree-stage database, three and four times the spacing stopped the same way
+  (development runs grt-top-8a and 8b), and twice the spacing ran on. The trunk now runs along the bottom of the strip (2 um)
   and the tree along its top (15 um), so that the shortest tree from the last
   trunk buffer rises at once to the level-1 branches.
 
