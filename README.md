@@ -117,4 +117,7 @@ inputs, so a stage reruns only when something it reads has changed.
   whose branches of the clock tree come out up to 11 ps apart after
   extraction while repair saw them on estimated parasitics. A hold ECO on the
   routed database would give it margin.
+- Weakness: `make check-floorplan-routed` writes its log to the same file
+  as the placed top's floorplan check (`build/cdr_top/logs/3_9_check_floorplan.log`),
+  so the placed check's log is lost once it runs.
 - The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
