@@ -53,7 +53,7 @@ STAMPS_$(1) = $$(DIR_$(1))/stamps
 RESULTS_$(1) = $$(DIR_$(1))/results
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) report-$(2) abstract-$(2) check-floorplan-$(2) ci-checks-$(2) clean-$(2)
-.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2) views-$(2)
+.PHONY: cts-$(2) grt-$(2) route-$(2) eco-$(2) final-$(2) views-$(2)
 synth-$(2): $$(STAMPS_$(1))/synth.done
 floorplan-$(2): $$(STAMPS_$(1))/floorplan.done
 place-$(2): $$(STAMPS_$(1))/place.done
@@ -62,6 +62,7 @@ abstract-$(2): $$(STAMPS_$(1))/abstract.done
 cts-$(2): $$(STAMPS_$(1))/cts.done
 grt-$(2): $$(STAMPS_$(1))/grt.done
 route-$(2): $$(STAMPS_$(1))/route.done
+eco-$(2): $$(STAMPS_$(1))/eco.done
 final-$(2): $$(STAMPS_$(1))/final.done
 views-$(2): $$(STAMPS_$(1))/views.done
 
@@ -136,19 +137,31 @@ $$(STAMPS_$(1))/grt.done: $$(STAMPS_$(1))/grt.key
 	$$(call orfs_late,$(1)) do-grt
 	touch $$@
 
-# Detailed route and filler cells
+# Detailed route, kept as 5_2_droute.odb
 $$(STAMPS_$(1))/route.key: $$(STAMPS_$(1))/grt.done FORCE
-	@test -f $$(RESULTS_$(1))/5_route.odb || rm -f $$(STAMPS_$(1))/route.done
+	@test -f $$(RESULTS_$(1))/5_2_droute.odb || rm -f $$(STAMPS_$(1))/route.done
 	@$$(call orfs_late,$(1)) key-route KEY=$$@ \
 	  KEY_INPUTS="$$(RESULTS_$(1))/5_1_grt.odb $$(RESULTS_$(1))/5_1_grt.sdc"
 
 $$(STAMPS_$(1))/route.done: $$(STAMPS_$(1))/route.key
 	rm -f $$(RESULTS_$(1))/5_2_* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route.* $$(RESULTS_$(1))/6_*
-	$$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs_late,$(1)) do-5_2_route
+	mv $$(RESULTS_$(1))/5_2_route.odb $$(RESULTS_$(1))/5_2_droute.odb
+	touch $$@
+
+# ECO on the routed database (flow/common/eco.tcl), then filler cells
+$$(STAMPS_$(1))/eco.key: $$(STAMPS_$(1))/route.done FORCE
+	@test -f $$(RESULTS_$(1))/5_route.odb || rm -f $$(STAMPS_$(1))/eco.done
+	@$$(call orfs_late,$(1)) key-eco KEY=$$@ \
+	  KEY_INPUTS="$$(RESULTS_$(1))/5_2_droute.odb $$(RESULTS_$(1))/5_1_grt.sdc $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_side.tcl"
+
+$$(STAMPS_$(1))/eco.done: $$(STAMPS_$(1))/eco.key
+	rm -f $$(RESULTS_$(1))/5_2_route.odb $$(RESULTS_$(1))/5_2_eco* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route.* $$(RESULTS_$(1))/6_*
+	$$(call orfs_late,$(1)) do-eco do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # Extraction, final database, GDS and the reports on extracted parasitics
-$$(STAMPS_$(1))/final.key: $$(STAMPS_$(1))/route.done FORCE
+$$(STAMPS_$(1))/final.key: $$(STAMPS_$(1))/eco.done FORCE
 	@test -f $$(RESULTS_$(1))/6_final.gds || rm -f $$(STAMPS_$(1))/final.done
 	@$$(call orfs_late,$(1)) key-final KEY=$$@ \
 	  KEY_INPUTS="$$(RESULTS_$(1))/5_route.odb $$(RESULTS_$(1))/5_route.sdc $(CURDIR)/flow/common/report_final.tcl $(CURDIR)/flow/common/summary.tcl $$(wildcard $(CURDIR)/flow/$(1)/report.tcl)"
@@ -213,7 +226,16 @@ cases:
 fourstate:
 	./checks/fourstate.sh
 
+# Both levels to GDS, sign-off of each, the project's own checks, the hand-off
+# views and the per-corner timing reports. Run it from a clean checkout with
+# an empty build folder to sign the design off.
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) SIGNOFF_JOBS=$(NUM_CORES) ./flow/signoff.sh
+
 FORCE:
 
-# Project checks beside signoff
+# Project checks beside signoff, hand-off views and timing reports
 include checks/checks.mk
+include flow/handoff.mk
+include checks/reports.mk

@@ -32,4 +32,10 @@ export SCAN_PIN_SIDE = north
 # that SLVT may hold.
 ifeq ($(AFTER_PLACE),1)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# The routed tile is repaired once more on extracted parasitics
+# (flow/common/eco.tcl). Flat timing reads hold inside the tile 1 to 2 ps worse
+# than the tile alone (+3.8 ps flat in checks-route-top-7 against +5.1 ps in
+# signoff-tile-3), so the ECO repairs to 12 ps.
+export ECO_HOLD_MARGIN = 12
 endif

@@ -65,6 +65,12 @@ ifeq ($(AFTER_PLACE),1)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 30
+# The routed top is repaired once more on extracted parasitics (flow/common/eco.tcl).
+# With 20 ps in the flow, the scan links between the capture flops of
+# neighbouring tiles kept only +0.6 ps at FF in sign-off (signoff-top-4): the
+# capture groups hang under different taps, and after extraction the capturing
+# group's clock came 52.7 ps after the launching one's at FF.
+export ECO_HOLD_MARGIN = 10
 endif
 
 # Clock tree and global route

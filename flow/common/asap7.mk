@@ -67,4 +67,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
+
+# ECO on the routed database (flow/common/eco.tcl). Each block sets the hold
+# margin that the ECO repairs to on extracted parasitics.
+export ECO_HOLD_MARGIN ?= 0
+export KEY_VARS += ECO_HOLD_MARGIN
 endif

@@ -3,7 +3,7 @@
 KEY_TOOLS := $(shell yosys -V) $(shell $(OPENROAD_EXE) -version)
 export KEY_TOOLS
 
-.PHONY: key-synth key-floorplan key-place key-report key-abstract key-cts key-grt key-route key-final
+.PHONY: key-synth key-floorplan key-place key-report key-abstract key-cts key-grt key-route key-eco key-final
 key-synth:
 	@$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/stage_key.py synth $(KEY)
 key-floorplan:
@@ -18,10 +18,12 @@ key-grt:
 	@$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/stage_key.py grt $(KEY) $(KEY_INPUTS)
 key-route:
 	@$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/stage_key.py route $(KEY) $(KEY_INPUTS)
+key-eco:
+	@$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/stage_key.py grt,route,final $(KEY) $(KEY_INPUTS)
 key-final:
 	@$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/stage_key.py final $(KEY) $(KEY_INPUTS)
 
-.PHONY: do-macros do-constraints do-report do-abstract do-report_final do-check_floorplan do-ci_checks
+.PHONY: do-macros do-constraints do-report do-abstract do-report_final do-check_floorplan do-ci_checks do-eco
 # The stock macro placer, unless the floorplan has placed every macro itself
 do-macros:
 ifeq ($(MACROS_PLACED),1)
@@ -55,8 +57,15 @@ endif
 do-report_final:
 	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/report_final.tcl 2>&1 | tee $(LOG_DIR)/6_2_report_final.log
 
+# The placed block's log is 3_9. Another FLOORPLAN_DB's log takes that
+# database's stage (6_check_floorplan.log for 6_final.odb), or its whole name.
+do-check_floorplan: FLOORPLAN_STAGE = $(firstword $(subst _, ,$(notdir $(FLOORPLAN_DB))))
+do-check_floorplan: FLOORPLAN_LOG = $(if $(FLOORPLAN_DB),$(or $(filter 1 2 3 4 5 6,$(FLOORPLAN_STAGE)),$(basename $(notdir $(FLOORPLAN_DB)))),3_9)_check_floorplan.log
 do-check_floorplan:
-	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/3_9_check_floorplan.log
+	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/$(FLOORPLAN_LOG)
 
 do-ci_checks:
 	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/ci_checks.tcl 2>&1 | tee $(LOG_DIR)/3_9_ci_checks.log
+
+do-eco:
+	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log
