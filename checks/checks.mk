@@ -11,9 +11,10 @@ CHECK_TOP_SPEF ?= $(wildcard $(DIR_cdr_top)/results/6_final.spef)
 check_spef = $(if $(and $(CHECK_TILE_SPEF),$(CHECK_TOP_SPEF)),$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF))
 
 .PHONY: checks check-scan-shift check-scan-shift-cut check-flat-timing check-clock-tree check-floorplan-summary \
-	check-floorplan-routed check-floorplan-routed-bad
+	check-floorplan-routed check-floorplan-tile-routed check-floorplan-routed-bad
 
-checks: check-scan-shift check-flat-timing check-clock-tree check-floorplan-summary check-floorplan-routed
+checks: check-scan-shift check-flat-timing check-clock-tree check-floorplan-summary check-floorplan-routed \
+	check-floorplan-tile-routed
 
 check-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) ./checks/scan_shift.sh $(CHECK_TILE_DB) $(CHECK_TOP_DB)
@@ -36,6 +37,10 @@ check-floorplan-summary:
 # the delay cells and repair buffers that the clock-tree stage adds
 check-floorplan-routed:
 	$(MAKE) check-floorplan-top FLOORPLAN_DB=$(abspath $(CHECK_TOP_DB))
+
+# The tile's utilization band on its newest database, with the tree and repair
+check-floorplan-tile-routed:
+	$(MAKE) check-floorplan-tile FLOORPLAN_DB=$(abspath $(CHECK_TILE_DB))
 
 # Must fail: the same database with a loop-filter register moved into the
 # north margin

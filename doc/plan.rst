@@ -391,7 +391,13 @@ um2 of synthesized cells with 2,000 flops. We derive the outline from that:
   um by 487 rows of 0.27 um.
 
 The tile's die adds one row at the bottom and at the top, so that the outer
-rails lie wholly inside it, and is 39.366 x 132.03 um.
+rails lie wholly inside it, and is 39.366 x 132.03 um. Counted as cells and
+taps over the core, the routed tile may read up to 58.9%, which is 58% for its
+cells, 0.7 points for the 1,218 taps and 0.2 points for rounding the outline to
+whole sites and rows. The placed tile has yet to get the 8% for the clock tree
+and repair (4.3 points), and placement first removes every buffer that
+synthesis inserted (1,731 cells and 127.2 um2 in run place-tile-4c, or 2.5
+points), so with the rounding it may read as low as 51.7%.
 
 Top
 ---

@@ -25,10 +25,14 @@ proc um {value} {
 }
 
 # Targets of each level
-# Utilization is the tile's cells and taps over its core, within the tolerance.
+# Tile utilization is cells and taps over the core. The top of the band is the
+# routed tile's 58%, plus 0.7 points of taps and 0.2 for rounding the outline to
+# sites and rows. The bottom takes 4.3 points off for the 8% that the clock tree
+# and repair add after placement, 2.5 for the synthesis buffers that placement
+# removes, and 0.2 for rounding.
 set targets [dict create \
-  cdr_tile {top_layer M6 supply_layer M6 chains 8 utilization 58 tolerance 6 clock_gates 1} \
-  cdr_top {top_layer M7 supply_layer M9 chains 8 utilization {} tolerance {} clock_gates 0}]
+  cdr_tile {top_layer M6 supply_layer M6 chains 8 utilization {51.7 58.9} clock_gates 1} \
+  cdr_top {top_layer M7 supply_layer M9 chains 8 utilization {} clock_gates 0}]
 if {![dict exists $targets $design]} {
   utl::error FLW 940 "check_floorplan: no targets for $design"
 }
@@ -83,6 +87,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} continue
@@ -113,10 +118,9 @@ if {[dict get $target clock_gates]} {
 
 # Utilization and outline
 if {[dict get $target utilization] ne ""} {
-  set goal [dict get $target utilization]
-  set tolerance [dict get $target tolerance]
-  result [expr {abs($utilization - $goal) <= $tolerance}] \
-    [format "utilization %.1f%%, target %d +/- %d" $utilization $goal $tolerance]
+  lassign [dict get $target utilization] low high
+  result [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%%, %.1f to %.1f%% allowed" $utilization $low $high]
 } else {
   puts [format "     utilization %.1f%% of the whole core" $utilization]
 }
