@@ -8,51 +8,51 @@ uncertainty, with ideal clocks before the clock tree. Overflow is that of
 global routing. A dash means the stage that gives the figure was not
 reached.
 
-====================  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
-Run                   Level   Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cells (um2)  Record
-====================  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
-trial-synthesis-4     tile    synthesis    --        --        --        --        --     2,632.6      Trial synthesis of a tile
-trial-synthesis-8     tile    synthesis    --        --        --        --        --     3,376.5      Trial synthesis of a tile
-trial-synthesis-12    tile    synthesis    --        --        --        --        --     4,108.6      Trial synthesis of a tile
-place-tile-8          tile    placement    +5.1      0         --        --        --     3,479.6      Placement of both levels
-place-top-8           top     placement    -444.4    -586.2    --        --        --     1,263.1      Placement of both levels
-place-tile-4          tile    placement    +9.2      0         --        --        --     2,712.3      Placement of both levels
-place-top-4           top     placement    -103.5    -103.5    --        --        --     1,243.5      Placement of both levels
-place-top-4b          top     placement    +126.0    0         --        --        --     1,242        Placement of both levels
-cts-tile-1            tile    clock tree   +8.2      0         +10.0     --        --     2,858.8      Routed tile and its sign-off
-route-tile-1          tile    GDS          +15.3     0         +3.0      0         0      2,820.2      Routed tile and its sign-off
-signoff-tile-1        tile    sign-off     +15.3     0         +3.2      0         0      2,820.2      Routed tile and its sign-off
-place-tile-4c         tile    placement    +9.2      0         --        --        --     2,712.3      Routed tile and its sign-off
-cts-tile-2            tile    clock tree   +8.2      0         +10.0     --        --     2,858.8      Routed tile and its sign-off
-cts-tile-3            tile    clock tree   +8.4      0         +9.8      --        --     2,851.2      Routed tile and its sign-off
-route-tile-2          tile    GDS          +15.7     0         +4.8      0         0      2,852.5      Routed tile and its sign-off
-signoff-tile-2        tile    sign-off     +15.7     0         +5.1      0         0      2,852.5      Routed tile and its sign-off
-signoff-tile-3        tile    sign-off     +15.7     0         +5.1      0         0      2,852.5      Routed tile and its sign-off
-place-top-5           top     placement    +48.1     0         --        --        --     1,238.5      Top: clock tree, routing
-cts-top-1             top     clock tree   +20.3     0         +10.0     --        --     --           Top: clock tree, routing
-grt-top-1             top     global rt.   +23.2     0         +9.9      0         --     1,695.0      Top: clock tree, routing
-grt-top-2             top     global rt.   +12.5     0         +10.0     0         --     1,696.3      Top: clock tree, routing
-route-top-1           top     stopped      --        --        --        0         168    1,696.3      Top: clock tree, routing
-route-top-2           top     GDS          --        --        --        0         0      --           Top: clock tree, routing
-route-top-3           top     GDS          -17.0     -46.4     -7.0      0         0      --           Top: clock tree, routing
-cts-top-3             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
-cts-top-4             top     clock tree   +3.6      0         +10.0     --        --     1,615.0      Top: clock tree, routing
-grt-top-3             top     global rt.   +31.8     0         +10.0     0         --     1,619.7      Top: clock tree, routing
-route-top-4           top     GDS          +35.5     0         -5.4      0         0      1,619.7      Top: clock tree, routing
-signoff-top-1         top     sign-off     +35.5     0         -6.9      0         16     1,619.7      Top: clock tree, routing
-signoff-top-1b        top     sign-off     --        --        -5.4      --        --     --           Top: clock tree, routing
-route-top-5           top     GDS          +21.5     0         +7.2      0         0      1,743.9      Top: clock tree, routing
-signoff-top-2a        top     sign-off     +21.5     0         +7.2      --        --     --           Top: clock tree, routing
-signoff-top-2b        top     sign-off     --        --        --        --        0      --           Top: clock tree, routing
-checks-final          both    own checks   +35.6     0         -5.9      --        --     --           Top: clock tree, routing
-route-top-6           top     GDS          +56.0     0         +1.5      0         0      1,719.0      Top: clock tree, routing
-signoff-top-3         top     sign-off     +56.0     0         +1.5      --        0      1,719.0      Top: clock tree, routing
-cts-top-8             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
-grt-top-8             top     stopped      --        --        --        --        --     --           Top: clock tree, routing
-route-top-7           top     GDS          +53.5     0         +0.6      0         0      1,756.3      Top: clock tree, routing
-signoff-top-4         top     sign-off     +53.5     0         +0.6      --        0      1,756.3      Top: clock tree, routing
-checks-route-top-7    both    own checks   +22.5     0         +0.1      --        --     --           Top: clock tree, routing
-====================  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
+====================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
+Run                   Commit    Level   Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cells (um2)  Record
+====================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
+trial-synthesis-4     58b908b+  tile    synthesis    --        --        --        --        --     2,632.6      Trial synthesis of a tile
+trial-synthesis-8     58b908b+  tile    synthesis    --        --        --        --        --     3,376.5      Trial synthesis of a tile
+trial-synthesis-12    58b908b+  tile    synthesis    --        --        --        --        --     4,108.6      Trial synthesis of a tile
+place-tile-8          58b908b+  tile    placement    +5.1      0         --        --        --     3,479.6      Placement of both levels
+place-top-8           58b908b+  top     placement    -444.4    -586.2    --        --        --     1,263.1      Placement of both levels
+place-tile-4          d3c647f+  tile    placement    +9.2      0         --        --        --     2,712.3      Placement of both levels
+place-top-4           d3c647f+  top     placement    -103.5    -103.5    --        --        --     1,243.5      Placement of both levels
+place-top-4b          76259b2   top     placement    +126.0    0         --        --        --     1,242        Placement of both levels
+cts-tile-1            7d1c791+  tile    clock tree   +8.2      0         +10.0     --        --     2,858.8      Routed tile and its sign-off
+route-tile-1          7d1c791+  tile    GDS          +15.3     0         +3.0      0         0      2,820.2      Routed tile and its sign-off
+signoff-tile-1        7d1c791+  tile    sign-off     +15.3     0         +3.2      0         0      2,820.2      Routed tile and its sign-off
+place-tile-4c         332a923   tile    placement    +9.2      0         --        --        --     2,712.3      Routed tile and its sign-off
+cts-tile-2            332a923   tile    clock tree   +8.2      0         +10.0     --        --     2,858.8      Routed tile and its sign-off
+cts-tile-3            332a923+  tile    clock tree   +8.4      0         +9.8      --        --     2,851.2      Routed tile and its sign-off
+route-tile-2          332a923+  tile    GDS          +15.7     0         +4.8      0         0      2,852.5      Routed tile and its sign-off
+signoff-tile-2        332a923+  tile    sign-off     +15.7     0         +5.1      0         0      2,852.5      Routed tile and its sign-off
+signoff-tile-3        aeee57c+  tile    sign-off     +15.7     0         +5.1      0         0      2,852.5      Routed tile and its sign-off
+place-top-5           332a923+  top     placement    +48.1     0         --        --        --     1,238.5      Top: clock tree, routing
+cts-top-1             aeee57c   top     clock tree   +20.3     0         +10.0     --        --     --           Top: clock tree, routing
+grt-top-1             aeee57c   top     global rt.   +23.2     0         +9.9      0         --     1,695.0      Top: clock tree, routing
+grt-top-2             aeee57c+  top     global rt.   +12.5     0         +10.0     0         --     1,696.3      Top: clock tree, routing
+route-top-1           aeee57c+  top     stopped      --        --        --        0         168    1,696.3      Top: clock tree, routing
+route-top-2           aeee57c+  top     GDS          --        --        --        0         0      --           Top: clock tree, routing
+route-top-3           95c6ea5+  top     GDS          -17.0     -46.4     -7.0      0         0      --           Top: clock tree, routing
+cts-top-3             95c6ea5+  top     stopped      --        --        --        --        --     --           Top: clock tree, routing
+cts-top-4             95c6ea5+  top     clock tree   +3.6      0         +10.0     --        --     1,615.0      Top: clock tree, routing
+grt-top-3             95c6ea5+  top     global rt.   +31.8     0         +10.0     0         --     1,619.7      Top: clock tree, routing
+route-top-4           95c6ea5+  top     GDS          +35.5     0         -5.4      0         0      1,619.7      Top: clock tree, routing
+signoff-top-1         95c6ea5+  top     sign-off     +35.5     0         -6.9      0         16     1,619.7      Top: clock tree, routing
+signoff-top-1b        95c6ea5+  top     sign-off     --        --        -5.4      --        --     --           Top: clock tree, routing
+route-top-5           dfe77bb+  top     GDS          +21.5     0         +7.2      0         0      1,743.9      Top: clock tree, routing
+signoff-top-2a        ced2ae9+  top     sign-off     +21.5     0         +7.2      --        --     --           Top: clock tree, routing
+signoff-top-2b        ced2ae9+  top     sign-off     --        --        --        --        0      --           Top: clock tree, routing
+checks-final          95c6ea5+  both    own checks   +35.6     0         -5.9      --        --     --           Top: clock tree, routing
+route-top-6           7385f10+  top     GDS          +56.0     0         +1.5      0         0      1,719.0      Top: clock tree, routing
+signoff-top-3         7385f10+  top     sign-off     +56.0     0         +1.5      --        0      1,719.0      Top: clock tree, routing
+cts-top-8             9248fab+  top     stopped      --        --        --        --        --     --           Top: clock tree, routing
+grt-top-8             9248fab+  top     stopped      --        --        --        --        --     --           Top: clock tree, routing
+route-top-7           9248fab+  top     GDS          +53.5     0         +0.6      0         0      1,756.3      Top: clock tree, routing
+signoff-top-4         9248fab+  top     sign-off     +53.5     0         +0.6      --        0      1,756.3      Top: clock tree, routing
+checks-route-top-7    9248fab+  both    own checks   +22.5     0         +0.1      --        --     --           Top: clock tree, routing
+====================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out
 fill and taps. The top's area is its own logic, without the tiles. For
@@ -62,3 +62,12 @@ the SPEF wrongly (see the record). For signoff-top-4 the DRC column gives the
 deck's judged markers; its routing check found one Corner_Spacing marker on
 M4 that the router had not reported. Runs named in a record but missing here
 ran in a scratch build folder for development.
+
+The commit is the last one made before the run started. We found it by
+comparing the time stamps of the run's logs, or of the logs of the runs on
+either side of it, with the commit times. No logs are left of the runs up to
+signoff-tile-1, so their commit comes from the commits that record each run
+and the flow change it tested, and it may be a few commits out, though none
+of those commits touches the flow. A ``+`` means that the run also built
+files that were not yet committed when it started (for a sign-off or check
+run, the layout it judged), so the commit alone does not rebuild it.
