@@ -59,7 +59,11 @@ Resets
 ``dsp_rst_n`` and ``apb_presetn`` are active low and may be asserted
 asynchronously. Each is synchronized inside by two flops, so the clock of its
 domain must run while it is asserted and for at least five cycles after it
-rises. If ``E`` is the first ``dsp_clk`` edge that samples ``dsp_rst_n`` high,
+rises. Each must also stay low for at least one full period of its clock, so
+that a rising edge samples it. A shorter pulse of ``apb_presetn`` that falls
+between two ``apb_pclk`` edges resets the master but not the block, and the
+block then answers the master's next access with the response of the access
+that the reset abandoned. If ``E`` is the first ``dsp_clk`` edge that samples ``dsp_rst_n`` high,
 the first word the block accepts is the one launched at edge ``E + 4``. Each
 reset may be applied alone. A DSP reset returns every setting and coefficient
 to its default and answers pending APB accesses with PSLVERR. An APB reset

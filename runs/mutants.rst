@@ -39,7 +39,86 @@ the APB response state. The cases now map transitions to every unclassified
 code while single votes show, and preset counters to count through 0xFEFFF,
 and the fourth run caught both.
 
-One survivor stays: ``top_apb_regs`` with PENABLE stuck at 1 in the response
-state. It changes nothing while the master keeps APB3's order of a setup
-phase followed by an access phase, which every run of the bench does, so no
-test catches it.
+PENABLE in the response state
+=============================
+
+One survivor stays in the control draw of the fourth run, listed as:
+
+.. code-block:: text
+
+   109,control,survived,,"rtl/top/top_apb_regs.sv:143: u_apb_regs.apb_penable
+   stuck at 1 as the condition of 'if (apb_penable) begin', in the logic of
+   u_apb_regs.apb_pslverr"
+
+Yosys splits the response state's branch by register, so the stuck PENABLE
+reaches only the PSLVERR register. PREADY and the state machine still wait
+for PENABLE. The mutant clears PSLVERR on every edge in the response state,
+and the design keeps it until the edge that sees PENABLE.
+
+The outputs can differ only if the slave sits in the response state, with
+PREADY high, on an edge where PENABLE is low. With an error response, the
+simplest case is a read of an unmapped address whose setup phase lasts two
+cycles. The design ends it with PSLVERR, and the mutant with OKAY and PRDATA
+0. APB3 rules this out, because the setup phase lasts exactly one cycle and
+the master then holds PSEL and PENABLE high until it sees PREADY. The slave
+enters the response state on the setup edge or during the access phase, so
+every later edge in that state sees PENABLE high.
+
+An APB reset is the only legal way for the master to drop PENABLE while
+PREADY is high. The master is reset at once, but the slave takes
+``apb_presetn`` through a two-flop synchronizer and stays in the response
+state for two more edges. If F is the first ``apb_pclk`` edge that samples the
+pin low, the slave is reset on edge F + 2. A master that starts in the first
+cycle after the pin rises has its setup phase sampled at F + 2 at the
+earliest, and its first access-phase edge is F + 3, where PREADY is low on
+both. The difference therefore never reaches an access phase.
+
+The interface document (Ninebark-CDR interface, section APB) states that the
+slave is APB3 and gives outcomes only for APB3 accesses. The rows for an APB
+reset in its section "Where requests meet" hold on both, and neither says
+what PSLVERR shows while PENABLE is low. A setup phase longer than one cycle
+is not an APB3 access, so its outcome is left free. We add no test for it,
+and the mutant stays a survivor for that reason. It is one of the six misses
+that the control draw allows, with 19 of 20 caught.
+
+We checked this with a scratch probe outside the repository, which is not
+part of the bench. It drives ``cdr_top`` built from the repository's RTL and
+from a copy carrying the mutant (Verilator 5.046), and traces the APB ports at
+every ``apb_pclk`` edge. In the reset cases an access X is cut by a pulse on
+``apb_presetn``, and a read of ``id`` starts in the first cycle after the pin
+rises.
+
+===========================================  =====  ============  ============
+Sequence                                     Cases  Edges that    Of those, in
+                                                    differ        access phase
+===========================================  =====  ============  ============
+Unmapped read, 1-cycle setup                 1      0             0
+Unmapped read, 2-cycle setup                 1      1             1
+Write to ``id`` (read-only), 1-cycle setup   1      0             0
+Write to ``id`` (read-only), 3-cycle setup   1      2             1
+Read of ``id``, 1-cycle and 2-cycle setup    2      0             0
+Unmapped read X, 10 ns APB reset             20     14            0
+Unmapped read X, 25 ns APB reset             20     14            0
+Read X of ``id``, 10 ns APB reset            60     0             0
+Unmapped read X, 3 ns APB reset              20     19            5
+===========================================  =====  ============  ============
+
+The pulses start 0.5 ns to 29 ns after the edge that opens X's setup phase
+(up to 89 ns for X reading ``id``), in steps of 1.5 ns. After every 10 ns and
+25 ns pulse the read of ``id`` waited 8 cycles and returned 0x4E424344 with
+OKAY, on both.
+
+The 3 ns pulses show a gap in the documents rather than in the bench. In
+five of those cases the pulse fell between two ``apb_pclk`` edges while X was
+in the response state, so it reset the master but no edge of the slave's
+synchronizer saw it. The following read of ``id`` then ended at once with X's
+response and was never performed (PSLVERR on the design, OKAY with PRDATA 0
+on the mutant). Neither meets the row for an access after an APB reset, so
+this case can't carry a test either. The integration notes (section Resets)
+give no minimum low time for ``apb_presetn``. They should, because a pulse
+that no rising edge of ``apb_pclk`` samples leaves the slave out of the reset.
+The bench's own APB resets are 10 ns long and always sampled.
+
+The probe sweeps offsets and is not a proof. The mutant proof that signoff
+runs has no APB3 constraints and finds a difference within three frames, as
+expected. No mutant run was repeated, because the bench did not change.
