@@ -9,49 +9,191 @@ column along the west edge, with the port buffers of the north pins in a
 band of rows along the north edge. It routes on M1 to M7 and carries its
 power mesh on M8 and M9, fed at the bump points below.
 
+The views come from the routed tile of run route-tile-2 and the routed top of
+run route-top-7. The tile is signed off. The top is not, because sign-off
+found one Corner_Spacing marker on M4 between two signal nets (run
+signoff-top-4), and it passed every other check of that run. Run names refer
+to the project's table of runs.
+
+Views
+=====
+
+``make handoff`` collects the views of both levels in ``build/handoff``, one
+folder a level, with a manifest (``MANIFEST.tsv``) that gives for each file
+its kind, corner or mode, size, SHA-256, the step that wrote it, the run and
+the commit. Before it copies anything it checks every view (the library name,
+the corner's voltage and temperature and the constraints behind each Liberty
+file, the single macro in the LEF, the single top cell in the GDS, the design
+in the SPEF) and that the GDS, netlist, SPEF and SDC are the ones the build
+holds. If one check fails, nothing is collected. ``RUN`` names the run that
+built the views (``make handoff RUN=route-top-7``).
+
+============  ========================================  ===========================================
+View          Files                                     Use
+============  ========================================  ===========================================
+GDS           ``cdr_top.gds``                           merge, DRC and LVS at the chip. It contains
+                                                        the tile's layout, so the tile's own GDS is
+                                                        not needed for the merge
+Abstract LEF  ``cdr_top.lef``                           placement and routing. Signal pins on M4
+                                                        and M5, VDD and VSS mainly on the M9
+                                                        straps, and every layer up to M9 blocked
+                                                        over the whole die
+Liberty       ``cdr_top_SS.lib``, ``cdr_top_TT.lib``    timing the block as a cell, in functional
+              and ``cdr_top_FF.lib``                    mode
+Netlist       ``cdr_top.v``, ``cdr_tile.v``             flat timing and gate-level simulation
+SPEF          ``cdr_top.spef``, ``cdr_tile.spef``       flat timing, with the tile's SPEF read once
+                                                        for each of the sixteen instances by its
+                                                        path
+SDC           ``cdr_top_func.sdc``,                     the block's constraints in functional mode
+              ``cdr_top_shift.sdc``                     and in scan shift
+============  ========================================  ===========================================
+
+The tile's own views come along, because the top's netlist and SPEF stop at
+the sixteen tile instances.
+
+Each Liberty file is written in an OpenSTA session of its own for its corner,
+from the functional SDC with the ``set_driving_cell`` lines taken out, because
+``write_timing_model`` would otherwise count the driving cell into every input
+arc. The top's view is timed through the tiles' views of the same corner. The
+input setup and hold arcs are scalar, computed with an ideal edge at the pin,
+and the output arcs are tables over load. The Liberty has no ``pg_pin``, so a
+power-aware flow must take VDD and VSS from the LEF. Its ``area`` (47,400 um2)
+is the sum of the cells' areas, not the outline. Because the Liberty carries
+functional mode only, shift timing at the chip must use the netlists and SPEF
+with the shift SDC.
+
+There is exactly one extraction corner on ASAP7, because the platform's
+OpenRCX rules hold one model. The same SPEF is used at SS, TT and FF.
+
 Clocks
 ======
 
 ``dsp_clk`` (830.08 MHz) comes from the ADC divider and enters at the
-south-west corner. A trunk of three BUFx12f runs east along the bottom of the
-south strip to the middle of the row, and a balanced tree of three buffer
-levels along the top of the strip, on double-width M6 and M7, reaches the
-tiles' clock pins in pairs. The top's own registers hang from taps delayed by
-the tiles' insertion. As routed (runs route-top-7 and checks-route-top-7),
-the tile pins see the clock 259 to 273 ps after the block's pin at SS, and the
-DSP registers of both levels 416 to 493 ps after it (SS, 5% OCV), a spread of
-76.5 ps against the 100 ps target; at FF 292 to 347 ps. The ADC retimer and
-the PCS partition should be lined up with the block's mean insertion, because
-the sample and decision budgets count from it. The interpolator beside the
-corner is clocked by ``dsp_clk`` as it arrives at the pin, and the
-``pi_code`` budget counts from that pin; the phase-code registers are
-therefore clocked 42 ps ahead of the mean at SS, at the early end of the
-window, and sit at the corner next to the pins. In scan shift the phase code
-is timed from the mean arrival like every other port.
+south-west corner. The block's timing takes the edge at that pin as time zero,
+with no source latency and the pin driven by a ``BUFx2_ASAP7_75t_R``, and every
+arrival below counts from it. A trunk of three BUFx12f runs east along the
+bottom of the south strip to the middle of the row, and a balanced tree of
+three buffer levels along the top of the strip reaches the tiles' clock pins
+in pairs. Trunk and tree run on M6 and M7 at three times the minimum width and
+twice the spacing. The top's own registers hang from taps delayed by the
+tiles' insertion, so that both levels meet the 100 ps skew window.
+
+The clock of the ADC retimer and of the PCS partition must arrive with the
+``dsp_clk`` budget reference in the table, because the sample and decision
+budgets count from it. The interpolator beside the corner is clocked by
+``dsp_clk`` as it arrives at the pin, and the ``pi_code`` budget counts from
+that pin. The phase-code registers are therefore tapped at the early end of
+the window and sit at the corner next to the pins.
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``dsp_clk`` and clocks only the APB
-side of the register crossing in the west column. Both clocks run at 100 MHz
-in scan shift.
+side of the register crossing in the west column.
+
+Clock arrival in ps after the edge at the pin:
+
+==================================  ======  ==============  ==============  ==============  ==================
+Registers or pins                   Count   SS              TT              FF              Run
+==================================  ======  ==============  ==============  ==============  ==================
+ADC capture registers               897     443.9 to 473.6  352.7 to 381.1  302.4 to 331.2  checks-route-top-7
+Decision registers                  129     438.2 to 463.0  352.7 to 371.4  307.8 to 326.2  checks-route-top-7
+Phase-code registers                8       416.3 to 417.1  335.4 to 336.2  291.8 to 292.7  checks-route-top-7
+All DSP registers, both levels      33,646  416.3 to 492.9  335.4 to 396.7  291.8 to 346.6  checks-route-top-7
+Mean of all DSP registers                   459.4           369.7           322.4           checks-route-top-7
+Tile clock pins                     16      259.0 to 273.1  --              191.1 to 204.4  route-top-7
+``dsp_clk`` budget reference                429.7           344.2           297.6           signoff-top-4
+APB registers                       95      111.2 to 135.9  --              72.6 to 95.3    route-top-7
+``apb_pclk`` budget reference               127.4           101.5           86.9            signoff-top-4
+==================================  ======  ==============  ==============  ==============  ==================
+
+The ADC capture registers take ``adc_sample`` and ``adc_valid``, and the
+decision registers drive ``dec_symbol`` (in the tiles) and ``dec_valid``. The
+rows of checks-route-top-7 come from the project's flat clock check, which
+times both netlists with their SPEF and takes the late arrival with the 5%
+derate. We grouped its per-register report by port. The other rows are midway
+between the early and the late arrival, with the tiles as their views. The
+budget reference is that figure averaged over the top's own registers of the
+clock, and the SDC counts from the register nearest it. In the views of
+route-top-7 that is ``u_reg_bridge.group_rdata[3][11]`` for ``dsp_clk`` and
+``u_apb_regs.response_error`` for ``apb_pclk``. The limits are 595 ps of
+insertion and 100 ps of skew over every DSP register at SS.
 
 Port timing
 ===========
 
 =================================  ==============================================
-Interface                          What the block expects or gives at SS
+Ports                              What the block expects or gives
 =================================  ==============================================
-``adc_sample``, ``adc_valid``      arrive at most 480 ps after the mean clock
-                                   arrival at the registers, and hold for 0 ps
-``dec_symbol``, ``dec_valid``      valid 540 ps before the next edge, counted
-                                   from the mean clock arrival
-``pi_code``                        valid 600 ps before the next edge, counted
-                                   from the clock pin
-APB                                4 ns in and out on ``apb_pclk``
+``adc_sample``, ``adc_valid``      arrive at most 480 ps after the ``dsp_clk``
+                                   budget reference, and hold for 0 ps after it
+``dec_symbol``, ``dec_valid``      valid 540 ps before the next edge of the
+                                   budget reference, and stable until that edge
+``pi_code``                        valid 600 ps before the next edge at the clock
+                                   pin, and stable until that edge
+APB                                4 ns in and out on the ``apb_pclk`` budget
+                                   reference
+``scan_in``, ``scan_out``          in functional mode like the samples and the
+                                   decisions, chain 7 like APB. In shift 4 ns in
+                                   and out on each clock's budget reference
+``dsp_rst_n``, ``apb_presetn``     asynchronous. The path from each pin to its
+                                   synchronizer stays within one period of its
+                                   clock
+``scan_en``, ``test_mode``         held constant in each mode, not timed
 =================================  ==============================================
 
-Each input should be driven by a cell no stronger than ``BUFx2_ASAP7_75t_R``
-plus its wire, and each output sees 4 fF. A word launched by the ADC at edge
-``n`` gives its decisions after edge ``n + 8`` and first moves ``pi_code`` at
-edge ``n + 12``.
+The budgets hold at every corner, with 5% OCV, 36 ps of setup and 8 ps of
+hold uncertainty. The block is timed with every input driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+The functional and shift SDC take the mean clock arrival from
+``at_mean_arrival``, which picks the register nearest each clock's mean
+arrival once the tree is built (before the tree it is the clock edge itself),
+and set the input and output delays against that register's clock pin.
+``pi_code`` is the exception in functional mode. Its output delay is set
+against ``dsp_clk`` at the pin, because the interpolator is clocked there. The
+specification gives the phase code no shift budget, so in shift it counts
+from the mean arrival like every other port.
+
+The SDCs source ``at_mean_arrival`` from the installed sign-off command's
+``sdc.tcl``, which is not part of the hand-off. A chip flow without it must
+set the reference itself, with ``-reference_pin`` on the clock pin of the
+reference register named under Clocks.
+
+=====================================  =========  ==================
+Path                                   Slack      Run
+=====================================  =========  ==================
+``pi_code`` setup at SS, from the pin  +79.2 ps   signoff-top-4
+``pi_code`` hold in shift at FF        +7.1 ps    signoff-top-4
+``dec_symbol`` setup at SS             +238.3 ps  route-top-7
+Setup at SS, tiles as views            +53.5 ps   signoff-top-4
+Hold at FF, tiles as views             +0.6 ps    signoff-top-4
+Flat setup at SS                       +22.5 ps   checks-route-top-7
+Flat hold at FF                        +0.1 ps    checks-route-top-7
+=====================================  =========  ==================
+
+The worst setup path of the top, alone and flat, is the decision loop from the
+east copy of the word carry to its west copy. The worst hold path in both is a
+scan link between the capture flops under tiles 5 and 6.
+
+Latency
+=======
+
+A word launched by the ADC at edge ``n`` gives its decisions after edge
+``n + 8`` and first moves ``pi_code`` at edge ``n + 12``, against the
+specification's limit of 16 cycles for the CDR loop. The sustained run of the
+testbench (``+test=workload``, 2,400 words) measures the phase-code latency as
+the number of edges from the launch of the first valid word after reset to the
+first change of ``pi_code``. It also measures the throughput over its longest
+run of valid words.
+
+=============================  ==========  ==================================
+Figure                         Measured    Run
+=============================  ==========  ==================================
+Phase-code latency             12 cycles   signoff-top-4, ``+test=workload``
+Throughput                     1.000 word  signoff-top-4, ``+test=workload``
+                               per cycle
+=============================  ==========  ==================================
+
+Both come from sign-off's testbench run on the RTL. The same test also passed
+on the synthesized and the final netlist in that run.
 
 Resets
 ======
@@ -63,32 +205,120 @@ rises. Each must also stay low for at least one full period of its clock, so
 that a rising edge samples it. A shorter pulse of ``apb_presetn`` that falls
 between two ``apb_pclk`` edges resets the master but not the block, and the
 block then answers the master's next access with the response of the access
-that the reset abandoned. If ``E`` is the first ``dsp_clk`` edge that samples ``dsp_rst_n`` high,
-the first word the block accepts is the one launched at edge ``E + 4``. Each
-reset may be applied alone. A DSP reset returns every setting and coefficient
-to its default and answers pending APB accesses with PSLVERR. An APB reset
-leaves the DSP side running. The interface document lists every outcome.
+that the reset abandoned.
 
-Power
-=====
-
-The top's grid ends in an M8/M9 mesh and is fed on M9 at a bump pattern: VDD
-and VSS pads of 16 um in rows at y = 26, 76 and 126 um, each rail's pads 50 um
-apart, VDD at x = 9.2 + 50k um and VSS at x = 31.0 + 50k um. The sign-off
-configuration of the top feeds the grid at three points on each pad. The
-static IR-drop limit of 2% per rail is shared: 1.4% in the top's grid and 0.6%
-inside each tile. The tiles bring their supply up on M6 straps, which the top
-reaches from M7. Measured static drop: 0.91% on VDD and 0.78% on VSS in the
-top's grid (run signoff-top-1), 0.16% inside a tile (run signoff-tile-3).
+If ``E`` is the first ``dsp_clk`` edge that samples ``dsp_rst_n`` high, the
+first word the block accepts is the one launched at edge ``E + 4``. Each reset
+may be applied alone, and neither waits for the other, so they may be
+released in either order. A DSP reset returns every setting and coefficient
+to its default and answers pending APB accesses with PSLVERR. For two to
+three ``apb_pclk`` cycles after the DSP side leaves reset, a new APB access
+still ends at once with PSLVERR. An APB reset leaves the DSP side running.
+The interface document lists every outcome (section Where requests meet).
 
 Scan
 ====
 
 Every flop is a scan flop (ASAP7 SDFH, which has only QN, so each link of a
-chain inverts). There are 136 chains: chains 0 to 7 cover the top's own flops
-(chain 7 holds the ``apb_pclk`` domain) and have their pins on the west edge.
-Chains 8t+8 to 8t+15 belong to tile ``t`` and have their pins on the north
-edge above it. ``scan_en`` enables shift and is the test enable of every clock
-gate. ``test_mode`` bypasses the two reset synchronizers, so the tester drives
-the internal resets straight from the reset pins. Shift runs at 100 MHz on
-both clocks.
+chain inverts and a chain with an odd number of flops inverts end to end).
+There are 136 chains. Chains 0 to 7 cover the top's own flops, with their pins
+on the west edge, and chain 7 holds the ``apb_pclk`` domain. Chains ``8t + 8``
+to ``8t + 15`` belong to tile ``t`` and have their pins on the north edge above
+it. ``scan_en`` enables shift and is the test enable of every clock gate.
+``test_mode`` bypasses the two reset synchronizers, so the tester drives the
+internal resets straight from the reset pins. Shift runs at 100 MHz on both
+clocks, and the shift SDC times the two clocks with coincident edges.
+
+=========================  ========  ==================  =====  =============
+Chains                     Clock     Pins                Flops  End to end
+=========================  ========  ==================  =====  =============
+0, 1, 2, 4, 5, 6           dsp_clk   west edge           235    inverting
+3                          dsp_clk   west edge           236    non-inverting
+7                          apb_pclk  west edge           95     inverting
+``8t + 8`` to ``8t + 15``  dsp_clk   north edge, tile t  250    non-inverting
+=========================  ========  ==================  =====  =============
+
+The lengths come from the scan flush of checks-route-top-7, which shifted a
+pattern through each of the 136 chains of the routed top with the tile
+netlist in its sixteen places, and through the tile's 8 chains alone. That is
+33,741 flops in all, and the longest chain needs 250 shift cycles, or 2.5 us
+at 100 MHz.
+
+Power
+=====
+
+The top's grid ends in an M8/M9 mesh of 1.6 um straps, 25 um apart for each
+rail, and is fed on M9 at a bump pattern. VDD and VSS pads of 16 um lie in
+rows at y = 26, 76 and 126 um, each rail's pads 50 um apart, VDD at
+x = 9.2 + 50k um (k = 0 to 15) and VSS at x = 31.0 + 50k um (k = 0 to 14).
+The sign-off configuration of the top feeds the grid at three points under
+each pad (y - 6, y and y + 6 um), 144 points for VDD and 135 for VSS. The
+chip's bumps must sit on this pattern for the figures below to hold. The
+tiles bring their supply up on M6 straps, which the top reaches from M7.
+
+The static IR-drop limit of 2% per rail is shared between the levels, because
+their drops add, with 1.4% for the top's grid and 0.6% for the inside of each
+tile. Each level is analysed with ideal supplies at its own feed points (the
+bump points for the top, the tile's 75 M6 pin shapes a rail for the tile), at
+TT (0.70 V) with the power of the workload run.
+
+=======================================  =====  =====  ==============
+Figure                                   VDD    VSS    Run
+=======================================  =====  =====  ==============
+Static drop, top's grid (limit 1.4%)     0.79%  0.74%  signoff-top-4
+Static drop, inside a tile (limit 0.6%)  0.16%  0.16%  signoff-tile-3
+=======================================  =====  =====  ==============
+
+The power of the top with its sixteen tiles was 60.9 mW in the workload run at
+TT (signoff-top-4).
+
+What was not checked
+====================
+
+The following were not checked, or were checked only in part. A chip
+integrator might assume otherwise.
+
+* Crosstalk. No signal-integrity analysis was run. The SPEF holds coupling
+  capacitances, but no noise or delta-delay analysis used them.
+* Wire corners. With one extraction corner, no slow or fast corner of the
+  wires was timed.
+* Electromigration. The ASAP7 LEF has no current limits, so nothing judged
+  the currents of the power grid or of the signal and clock wires.
+* Dynamic IR drop. Only the static drop was analysed, and the drop ahead of
+  the feed points (bumps, package, chip grid) belongs to the chip.
+* DRC outside the judged windows. Sign-off ran the top's DRC deck in 247 of
+  the die's 1,232 windows and found no judged marker there. The 117,701
+  markers it found in 16 rules that stock blocks also break are not judged
+  (signoff-top-4).
+* Antennas. The kit has no antenna rules, so sign-off's antenna check did
+  not apply.
+* Clock wire spacing. The routing check held the trunk and tree nets to the
+  LEF's spacing, not to the twice-the-spacing rule they were routed with.
+* LVS. ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device, and at the top it traced the tiles
+  to their pins only.
+* Shift timing of the registers behind the clock gates, in the project's
+  own per-corner reports. With ``scan_en`` held at 1 the ASAP7 clock gate
+  passes no edge in OpenSTA, so those reports leave the tiles' gated
+  registers untimed in shift and only count them. Sign-off times them.
+* Shift mode in the Liberty views. The views carry functional timing only.
+  Sign-off timed the top in shift through the tiles' views, which were also
+  written from functional constraints, and the project's recorded flat
+  timing is functional only, at SS and FF (checks-route-top-7).
+* Clock-tree arcs in the Liberty views. The ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs of ``dsp_clk`` were not compared with the
+  measured arrival. At SS they read 373.3 ps and 263.6 ps on the rising edge,
+  which match neither the tile pins nor the registers, so the clock table
+  above should be used instead.
+* ``scan_en`` and ``test_mode``. Both are held constant in each mode, so the
+  scan-enable tree to every scan flop and clock gate was checked for slew and
+  capacitance but never timed.
+* Test coverage. No ATPG patterns were generated and no fault coverage was
+  measured. The scan check is a flush of every chain in simulation, without
+  cell delays.
+* Equivalence in test mode. The netlists were proved equal to the RTL with
+  ``scan_en`` and ``test_mode`` at 0 only, and the register crossing was
+  searched in functional mode only.
+* Simulation with delays. The hand-off carries no SDF, and the power figure
+  takes its activity from a run without cell delays, so glitch power is left
+  out.

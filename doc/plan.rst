@@ -454,8 +454,8 @@ Clocking
 ``dsp_clk`` enters at the south-west corner. A top-level trunk runs east in
 the south strip to the middle of the row and then splits as a balanced
 binary tree to the sixteen tile clock pins, one in the middle of each tile's
-south edge. The trunk and tree use double-width, double-spaced M6 with large
-buffers, about 0.34 ps/um at SS against 0.44 on minimum M6. The top's own
+south edge. The trunk and tree use M6 and M7 at three times the minimum width
+and twice the spacing, with large buffers, about 0.34 ps/um at SS against 0.44 on minimum M6. The top's own
 registers hang from the same taps, and the tiles are tapped earlier by their
 internal insertion delay. All DSP registers, tile and top, must meet 100 ps
 of skew and at most 595 ps of insertion delay at the slow corner.
@@ -468,7 +468,7 @@ As built, the tile's tree uses SLVT buffers and reaches its registers at
 145.6 to 188.5 ps at SS (run route-tile-2). The top's trunk of three BUFx12f
 (SLVT) runs along the bottom of the south strip, and its three branch levels
 along the top of the strip reach the tile pins at 259.0 to 273.1 ps at SS
-(run route-top-7), inside the 300 ps split. The double-width wire gets the
+(run route-top-7), inside the 300 ps split. The wide wire gets the
 layer's full resistance per um in the extraction, so the wire sets each
 segment's delay: a buffer with a light output stage is faster there than a
 BUFx24, and repeaters every 100 um made the tree slower, not faster. Over all

@@ -149,7 +149,8 @@ The project's checks (checks-final)
 
 ``make checks`` on both routed levels with their SPEF:
 
-* Scan flush through all 144 chains on both routed netlists: pass.
+* Scan flush through all 136 chains of the top and the tile's 8 on both routed
+  netlists: pass.
 * Flat timing (both netlists, each tile's SPEF by path): setup +35.6 ps at
   SS, no failing endpoint; hold -5.9 ps at FF on the same three scan links as
   sign-off. The plan's paths: decision loop hold +454.5 ps, west copy to tile
@@ -319,8 +320,9 @@ removed. It passed 28 checks and failed one:
 
 * ``slack``: met in both modes at every corner. Hold +0.6 ps at FF, on the
   scan link from ``u_capture.g_tile[5].tile_sample[50]`` to
-  ``u_capture.g_tile[6].tile_sample[0]``; setup +53.5 ps at SS on
-  ``pi_code``.
+  ``u_capture.g_tile[6].tile_sample[0]``; setup +53.5 ps at SS on the
+  decision loop (``u_carry.word_carry_east[0]`` to
+  ``u_carry.word_carry_west[1]``), and +79.2 ps on ``pi_code``.
 * ``electrical``: no pin over a limit (the row for slew was removed).
 * ``clocks``: APB clock-pin slew at TT 26.8 ps; the port registers of
   ``dsp_clk`` within 13.8 ps of the mean at SS.
@@ -353,7 +355,8 @@ Own checks (checks-route-top-7)
 ``make checks`` on the routed tile (route-tile-2) and route-top-7, with their
 SPEF:
 
-* Scan flush through all 144 chains on both routed netlists: pass.
+* Scan flush through all 136 chains of the top and the tile's 8 on both routed
+  netlists: pass.
 * Flat timing: setup +22.5 ps at SS (the decision loop's east copy to its
   west copy), hold +0.1 ps at FF on the same scan link as sign-off's, no
   failing endpoint. The plan's paths: west copy to tile 0 +148.9 ps setup,
