@@ -14,6 +14,7 @@ SELECTS = ("carry select", "symbol select 0", "symbol select 1", "symbol select 
 
 NUMBER = r"-?\d+\.\d"
 REGISTERS = re.compile(r"^registers\s+(\d+) \((\d+) with no clock arrival\)$")
+GATES = re.compile(r"^clock gates\s+(\d+)(?: \S+(?: \S+)*, SE (held at 0 in this session|as constrained))?$")
 GROUP_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+(\d+)\s+(\S.*)$")
 LOOP_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+(east|west|tile0)\s+\S")
 SELECT_ROW = re.compile(rf"^(east|west)\s+(setup|hold)\s+(carry select|symbol select \d)\s+({NUMBER})\s+\S+$")
@@ -80,6 +81,12 @@ def read(path, level, mode, corner):
     if len(matches) != 1 or not matches[0]:
         report.fault(0, "no readable 'registers' line in the header")
     figures = {"registers": int(matches[0].group(1)), "unclocked": int(matches[0].group(2))}
+    if figures["unclocked"]:
+        report.fault(0, f"{figures['unclocked']} of {figures['registers']} registers have no clock arrival")
+    matches = [GATES.match(line) for line in report.lines if line.startswith("clock gates ")]
+    if len(matches) != 1 or not matches[0] or (int(matches[0].group(1)) > 0) != bool(matches[0].group(2)):
+        report.fault(0, "no readable 'clock gates' line in the header")
+    figures["gates held"] = matches[0].group(2) == "held at 0 in this session"
     paths = report.path_slacks()
 
     for check in ("setup", "hold"):
@@ -181,7 +188,7 @@ def document(results, source):
     header_bottom = ["", "", "", "WNS", "TNS", "Failing", "WNS", "TNS", "Failing",
                      "East", "West", "Tile 0", "East", "West", "Tile 0"]
     body = []
-    unclocked = {}
+    held = set()
     for (level, mode, corner), figures in results:
         row = [level, mode, corner]
         for check in ("setup", "hold"):
@@ -190,24 +197,27 @@ def document(results, source):
         for check in ("setup", "hold"):
             row += [slack(figures["loops"][loop][check]) for loop in LOOPS]
         body.append(row)
-        if figures["unclocked"]:
-            unclocked.setdefault((level, mode, figures["unclocked"], figures["registers"]), []).append(corner)
+        if figures["gates held"]:
+            held.add(mode)
 
     text = [f".. Written by checks/corner_table.py from {source}.", "",
             "=============", "Corner timing", "=============", "",
             "Slack and TNS are in ps, with extracted parasitics and 5% OCV, for each constraint mode",
             "(func, and scan shift at 100 MHz) and corner. The top is timed with the tiles as their",
             "Liberty views, and flat with the tile netlist and its SPEF in each of the sixteen places.",
-            "Failing counts the endpoints with negative slack.", "",
+            "Failing counts the endpoints with negative slack. Every register has a clock arrival",
+            "in every row.", "",
             "The decision loop runs from the east copy of the word carry through tile 15's carry select",
             "and four symbol selects back to the east copy (East), and on to the west copy (West).",
             "Tile 0 is the path from the west copy into tile 0. In the tile alone, East and West are",
             "both its own word_carry to carry_out, and Tile 0 is word_carry to its registers.", ""]
     text += grid(header_top, spans, header_bottom, body)
-    if unclocked:
-        text += ["", "Some registers got no clock arrival, so their paths are missing from these figures:", ""]
-        for (level, mode, count, registers), corners in unclocked.items():
-            text.append(f"* {level} in {mode} mode at {', '.join(corners)}: {count:,} of {registers:,} registers")
+    if held:
+        text += ["", f"In {' and '.join(sorted(held))} mode the SE pins of the clock gates are held at 0 for these reports,",
+                 "against scan_en at 1 in the constraints. With SE at 1 the timer passes no rising clock edge",
+                 "through an ASAP7 clock gate, and the registers behind the gates would not be timed. The",
+                 "gate's rising CLK to GCLK arc has no condition in the Liberty, so the clock arrives as it",
+                 "does with SE at 1."]
     return "\n".join(text) + "\n"
 
 

@@ -29,6 +29,26 @@ foreach design {cdr_tile cdr_top} {
 }
 set ::clock_tree_built 1
 
+# Clock gate test pins
+# Shift holds each clock gate's SE at 1 through scan_en. The ASAP7 gate's only
+# rising CLK to GCLK arc has no condition, and the timer sets it aside once the
+# condition of a fall-only arc beside it is true, so with SE at 1 no clock
+# reaches the registers behind the gate. In shift we hold SE at 0 on the gates'
+# own pins and leave ENA free, which times them as ordinary gated clocks. This
+# is done before the constraints are read, so that the port budgets' reference
+# register is chosen among all registers.
+proc hold_gate_test_pins {} {
+  set ::gates [get_cells -hierarchical * -filter "ref_name =~ ICGx*_ASAP7_75t_*"]
+  set ::gate_test_pins {}
+  if {$::env(TIMING_MODE) eq "shift" && [llength $::gates] > 0} {
+    set ::gate_test_pins [get_pins -of_objects $::gates -filter "lib_pin_name == SE"]
+    if {[llength $::gate_test_pins] != [llength $::gates]} {
+      fail "[llength $::gate_test_pins] SE pins on [llength $::gates] clock gates"
+    }
+    set_case_analysis 0 $::gate_test_pins
+  }
+}
+
 # Design and constraints
 # The variables of this script are set after loading, because flat_setup.tcl
 # uses names such as level and file for its own.
@@ -39,6 +59,7 @@ switch $::env(TIMING_LEVEL) {
     }
     read_db $::env(TILE_DB)
     read_spef $::env(TILE_SPEF)
+    hold_gate_test_pins
     read_sdc constraints/cdr_tile_$::env(TIMING_MODE).sdc
   }
   top {
@@ -48,6 +69,7 @@ switch $::env(TIMING_LEVEL) {
     read_liberty $::env(TILE_VIEWS)/cdr_tile_$::env(TIMING_CORNER).lib
     read_db $::env(TOP_DB)
     read_spef $::env(TOP_SPEF)
+    hold_gate_test_pins
     read_sdc constraints/cdr_top_$::env(TIMING_MODE).sdc
   }
   flat {
@@ -60,6 +82,7 @@ switch $::env(TIMING_LEVEL) {
       if {[lindex $args end] ne "constraints/cdr_top_func.sdc"} {
         fail "flat_setup.tcl read [lindex $args end], not constraints/cdr_top_func.sdc"
       }
+      hold_gate_test_pins
       uplevel #0 [list read_sdc_as_given {*}[lreplace $args end end constraints/cdr_top_$::env(TIMING_MODE).sdc]]
     }
     source checks/flat_setup.tcl
@@ -120,20 +143,70 @@ foreach clock [get_clocks *] {
   note [format "%-12s %s at %s" reference $name $pin]
 }
 
+# Clock gates
+# Holding SE at 0 leaves the clock arrival as it is only while every rising
+# CLK to GCLK arc is unconditional, so each gate cell is checked for that.
+# The constraints must also have left the held pins at 0.
+set gate_cells {}
+foreach gate $gates {
+  dict set gate_cells [get_property $gate ref_name] $gate
+}
+if {[llength $gate_test_pins] > 0} {
+  foreach pin $gate_test_pins {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      fail "[get_full_name $pin] is at '[sta::pin_sim_logic_value $pin]' after the constraints, not held at 0"
+    }
+  }
+  dict for {cell gate} $gate_cells {
+    set rising {}
+    set edges [[lindex [[get_pins -of_objects $gate -filter "lib_pin_name == CLK"] vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[get_property [$edge to_pin] lib_pin_name] ne "GCLK"} continue
+      foreach arc [$edge timing_arcs] {
+        if {[$arc to_edge_name] eq "rise"} {
+          lappend rising [$edge cond]
+        }
+      }
+    }
+    $edges finish
+    if {[llength $rising] == 0 || [lsort -unique $rising] ne [list ""]} {
+      fail "$cell: rising CLK to GCLK arcs with conditions '[join $rising {', '}]', so SE can't be held at 0"
+    }
+  }
+  note [format "%-12s %d %s, SE held at 0 in this session" "clock gates" [llength $gates] [dict keys $gate_cells]]
+} elseif {[llength $gates] > 0} {
+  note [format "%-12s %d %s, SE as constrained" "clock gates" [llength $gates] [dict keys $gate_cells]]
+} else {
+  note [format "%-12s 0" "clock gates"]
+}
+
 # Registers without a clock
-# With scan_en held high the timer passes no clock through the ASAP7 ICG of
-# the platform's Liberty, so in shift mode the registers behind clock gates are
-# not timed at all. They are counted here, because the path reports cannot show
-# what is missing.
+# A register with no clock arrival is missing from every path report, so any
+# such register stops the run.
 set registers [all_registers -clock_pins]
-set unclocked 0
+set unclocked {}
 foreach pin $registers {
   if {[get_property $pin arrival_max_rise] in {INF -INF ""}} {
-    incr unclocked
+    lappend unclocked [get_full_name $pin]
   }
 }
-note [format "%-12s %d (%d with no clock arrival)" registers [llength $registers] $unclocked]
+note [format "%-12s %d (%d with no clock arrival)" registers [llength $registers] [llength $unclocked]]
 note ""
+if {[llength $unclocked] > 0} {
+  foreach pin [lrange [lsort $unclocked] 0 9] {
+    note "no clock at $pin"
+  }
+  fail "[llength $unclocked] of [llength $registers] registers have no clock arrival in $mode mode, such as [lindex [lsort $unclocked] 0]"
+}
+if {[llength $gate_test_pins] > 0} {
+  note "Shift holds the clock gates' SE at 1 through scan_en. With SE at 1 the timer"
+  note "sets aside the gates' rising CLK to GCLK arc for a fall-only arc whose condition"
+  note "is then true, and the registers behind the gates would get no clock. This"
+  note "session holds SE at 0 on the gates' own pins and leaves ENA free. The rising arc"
+  note "has no condition in the Liberty, so the clock arrives as it does with SE at 1."
+  note ""
+}
 report_parasitic_annotation >> $report
 note ""
 

@@ -297,10 +297,12 @@ integrator might assume otherwise.
 * LVS. ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device, and at the top it traced the tiles
   to their pins only.
-* Shift timing of the registers behind the clock gates, in the project's
-  own per-corner reports. With ``scan_en`` held at 1 the ASAP7 clock gate
-  passes no edge in OpenSTA, so those reports leave the tiles' gated
-  registers untimed in shift and only count them. Sign-off times them.
+* The clock gates' SE pins in shift, in the project's own per-corner reports.
+  With ``scan_en`` held at 1 the ASAP7 clock gate passes no rising edge in
+  OpenSTA, because a conditional falling arc disables its unconditional arc.
+  The reports hold SE at 0 on the gates instead, which gives the same rising
+  arrival, so their shift figures stand for a gate as the netlist has it but
+  not as the shift SDC holds it. Sign-off times the gates as constrained.
 * Shift mode in the Liberty views. The views carry functional timing only.
   Sign-off timed the top in shift through the tiles' views, which were also
   written from functional constraints, and the project's recorded flat
