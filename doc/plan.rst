@@ -465,16 +465,16 @@ at tile 15, so the budget is split: at most 300 ps from the clock pin to each
 tile's clock pin and at most 200 ps inside the tile.
 
 As built, the tile's tree uses SLVT buffers and reaches its registers at
-145.6 to 188.5 ps at SS (run route-tile-2). The top's trunk of three BUFx12f
+145.2 to 188.7 ps at SS (run make-signoff-1). The top's trunk of three BUFx12f
 (SLVT) runs along the bottom of the south strip, and its three branch levels
-along the top of the strip reach the tile pins at 259.0 to 273.1 ps at SS
-(run route-top-7), inside the 300 ps split. The wide wire gets the
+along the top of the strip reach the tile pins at 257.3 to 279.5 ps at SS
+(run make-signoff-1), inside the 300 ps split. The wide wire gets the
 layer's full resistance per um in the extraction, so the wire sets each
 segment's delay: a buffer with a light output stage is faster there than a
 BUFx24, and repeaters every 100 um made the tree slower, not faster. Over all
 33,646 DSP registers of both levels, the project's flat clock check measured
-416.3 to 492.9 ps of insertion and 76.5 ps of skew at SS, 61.2 ps at TT and
-54.8 ps at FF (run checks-route-top-7).
+424.3 to 501.3 ps of insertion and 77.0 ps of skew at SS, 62.3 ps at TT and
+54.3 ps at FF (run make-signoff-1).
 
 The interpolator beside the corner is clocked by the clock as it arrives
 there, so the ``pi_code`` budget counts from the clock pin. The loop

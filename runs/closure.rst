@@ -1,0 +1,157 @@
+=======
+Closure
+=======
+
+After signoff-top-4 the tile was signed off and the top missed by one routing
+marker, with hold at FF met by only +0.6 ps in sign-off and +0.1 ps in flat
+timing. This record covers the routed ECO stage that closed both, and the
+clean ``make signoff`` that rebuilt both levels with it.
+
+Routing marker
+==============
+
+The sign-off routing check of signoff-top-4 reported::
+
+   Corner Spacing/M4: net3872 and net6686 at 557.545 14.820 um
+
+Detailed routing had ended with no violation. The two nets meet where
+net6686, a scan-enable net of the APB register block, jogs one track on M4
+between two VIA34, and the router added a patch at the end of the jog
+(``NEW M4 ( 557469 14844 ) RECT ( 0 -12 64 12 )`` in the DEF). The patch
+ends 24 nm left of and 24 nm above the VIA34 enclosure of net3872, one track
+below. That is 34 nm corner to corner, and the technology LEF asks for 40::
+
+   PROPERTY LEF58_CORNERSPACING "
+     CORNERSPACING CONVEXCORNER CORNERONLY 0.048
+     WIDTH 0.0 SPACING 0.04 ;
+
+So the router was given the rule, and its own check (``drt::check_drc``) finds
+the marker on the written database, but the router's final count did not
+include it. The same check on the whole routed top found 114 markers, 12 of
+them between two nets, and sign-off judged one of the twelve. The one other
+pair that we read (net1122 and net4081 on M3) was also a patch beside another
+net's wire.
+
+There is no setting of the router that leaves these patches out, so the fix
+is an ECO stage in make on the routed database (``flow/common/eco.tcl``):
+
+1. The router's check runs on the whole die in a session of its own, and the
+   nets of every marker between two signal nets are taken from its report. A
+   clock net keeps its wiring when it meets a signal net.
+2. Those nets, and the nets that the hold repair below changes, lose their
+   wires, and detailed routing runs again on their global-route guides. It
+   must end with no violation of its own.
+3. The check runs again on the written database and its count is reported.
+
+Two things went wrong on the way, both in a scratch copy of route-top-7:
+
+* Run in the ECO's own session after extraction, the check read 62,437
+  markers, against 114 on the same database in a fresh session, and the ECO
+  then rerouted 7,127 nets. Extraction and the check now run in sessions of
+  their own (``flow/common/eco_side.tcl``).
+* On the tile, detailed routing stopped one minute in with ``[ERROR
+  DRT-1231] Pin adapt.accumulator\[95\]$_SDFFE_PP0P_/SI does not have access
+  point``, a flop whose SI net had just gained a hold buffer. New buffers now
+  keep a site free on each side, and if the router still stops at a pin, the
+  nets of that cell lose their wires and routing starts again.
+
+Hold at FF
+==========
+
+The thin paths were scan links between the capture flops of neighbouring
+tiles, for example ``u_capture.g_tile[5].tile_sample[50]`` to
+``g_tile[6].tile_sample[0]`` (+0.6 ps in signoff-top-4). Each tile's capture
+flops hang from that tile's tap, and below the taps the tree builder made
+subtrees of different depth: tile 6's capture group went through two levels
+of 16 and 19 sinks, tile 5's through 8 and 13. From the last common buffer
+the capturing clock took 142.8 ps and the launching one 111.7 ps at FF, of
+which about 12 ps is the 5% derate on each side. The flow repairs hold to 20
+ps on estimated parasitics after the tree, and after extraction the links
+kept well under 1 ps.
+
+The same ECO stage therefore extracts the routed block, reads the SPEF for
+each corner, and runs ``repair_timing -hold`` to a margin of 10 ps on the top
+and 12 ps on the tile, whose paths read 1 to 2 ps worse in flat timing than
+alone. The chain order, which sets which way each link crosses between
+groups, was left as it was: the repair needed only 10 buffers on the top.
+
+Results
+=======
+
+The ECO was first run in a scratch folder on the route-top-7 and route-tile-2
+databases (eco-top-1, eco-tile-1), and sign-off's routing and timing checks
+were run on each result (signoff-eco-top-1, signoff-eco-tile-1). Then one
+``make signoff`` from a clean checkout of ``0aa9d02`` rebuilt both levels with
+it (make-signoff-1). The tile's rebuild matched route-tile-2 up to the ECO,
+marker for marker. The top's did not, because it was built on the new tile's
+views.
+
+=================================  ==================  ===============  ===============
+Figure                             Before              Scratch ECO      make-signoff-1
+=================================  ==================  ===============  ===============
+Top routing markers, sign-off      1 (signoff-top-4)   0                0
+Top hold at FF, sign-off           +0.6 ps             +7.1 ps          +10.2 ps
+Top setup at SS, sign-off          +53.5 ps            +51.6 ps         +66.2 ps
+Tile hold at FF, sign-off          +5.1 (signoff-t-3)  +11.5 ps         +11.5 ps
+Tile setup at SS, sign-off         +15.7 ps            +15.7 ps         +15.7 ps
+Flat hold at FF                    +0.1 ps             --               +10.2 ps
+Flat setup at SS (decision loop)   +22.5 ps            --               +44.9 ps
+Electrical (slew, cap, fanout)     met                 --               met
+=================================  ==================  ===============  ===============
+
+In make-signoff-1 the ECO stage did this on each level:
+
+========================================  ==================  ==================
+ECO stage                                 Tile                Top
+========================================  ==================  ==================
+Rule check before: markers, between nets  300, 21             107, 10
+Hold at FF before, ECO extraction         +4.8 ps             +5.5 ps
+Hold buffers added                        120                 7
+Nets rerouted                             836                 32
+Rule check after: markers, between nets   286, 6              98, 4
+Hold at FF after, ECO extraction          +11.5 ps            +10.0 ps
+Setup at SS after, ECO extraction         +15.7 ps            +66.2 ps
+========================================  ==================  ==================
+
+The top's setup gained 12.7 ps over route-top-7 and flat timing's 22.4 ps,
+because the tile views were now those of the ECO's tile. Its worst path is
+still the decision loop, from ``u_carry.word_carry_east[0]`` through tile 15
+to ``u_carry.word_carry_west[1]``.
+
+What was not settled
+====================
+
+* The router's check still reports markers after the ECO (286 on the tile
+  and 98 on the top, 6 and 4 of them between two nets) that sign-off does
+  not judge. The ECO reroutes once and does not repeat until the check is
+  empty, because most of its markers are not sign-off's, and one reroute
+  brought the count only from 107 to 98 on the top.
+* The chain order, which was the other fix at the cause, was not tried.
+* In make-signoff-1 the whole runs' ``lock`` check read "not applicable",
+  because the clean checkout had no locked limits beside it. CI checks the
+  lock on every landing.
+* make-signoff-1's own per-corner reports came from the scripts of its
+  commit, which left the registers behind the tiles' clock gates untimed in
+  shift. The committed table (runs/corner_timing.rst) was written from the
+  same databases with the scripts of commit ``2a968e3``, which time them.
+
+make-signoff-1
+==============
+
+One ``make signoff NUM_CORES=8`` from a clean clone of ``0aa9d02`` with an
+empty build folder. Its summary::
+
+   tile             pass    52 min
+   signoff_cdr_tile pass    19 min   (beside the top's build)
+   top              pass    68 min
+   checks           pass    25 min   (beside the top's sign-off)
+   handoff          pass     0 min
+   signoff_cdr_top  pass    36 min
+   @@CORNER@@
+
+and the two verdicts::
+
+   SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both runs wrote their figures to runs/signoff.csv (``--record``).

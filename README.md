@@ -11,17 +11,19 @@ APB3 register block. The tile is hardened once and placed sixteen times.
 
 ![cdr_top routed](runs/cdr_top_routed.png)
 
-**Status: the tile is signed off; the top misses by one routing marker.**
-`signoff run signoff/cdr_tile.toml` gave `SIGNOFF PASS cdr_tile: 27 passed`
-(run signoff-tile-3). Both levels are routed to GDS from a clean `make tile
-top`. The top's whole run on route-top-7 (signoff-top-4) passed 28 checks,
-among them slack in both modes at every corner, clocks, electrical, DRC in
-its 247 windows, LVS, IR drop, levels and goals, and failed one: the routing
-check found a single Corner_Spacing marker on M4 between two signal nets that
-the detailed router had reported clean. It stands in `signoff/pending` with
-its figure, so the next run reads OPEN until an ECO reroutes one of the two
-nets (see Open items). The project's own checks on both routed levels
-(checks-route-top-7) all pass.
+**Status: both levels are signed off.** One `make signoff` from a clean
+checkout of commit `0aa9d02`, with an empty build folder and 8 threads (run
+make-signoff-1), rebuilt both levels from RTL to GDS, the routed ECO
+included, and gave:
+
+    SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's own checks passed in the same run, and so did the check of the
+hand-off views and the per-corner timing reports. `signoff/pending` is empty.
+Every figure below comes from make-signoff-1 at `0aa9d02`. Run names refer to
+the table in [runs/runs.rst](runs/runs.rst), which gives each run's commit,
+and the closure is recorded in [runs/closure.rst](runs/closure.rst).
 
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
 a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
@@ -29,38 +31,43 @@ report, a review or a failing test.
 
 ## Targets and measured figures
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +53.5 ps (own registers, tiles by their views) | signoff-tile-3, signoff-top-4 |
-| Hold at FF | met | tile +5.1 ps; top +0.6 ps (a scan link between capture flops under tiles 5 and 6) | signoff-tile-3, signoff-top-4 |
-| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 60.9 mW | signoff-tile-3, signoff-top-4 |
-| Throughput | 1 word per cycle | 1.000 | signoff bench, `+test=workload` |
-| CDR loop latency | at most 16 cycles | 12 | signoff bench, `+test=workload` |
-| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 416.3 to 492.9 ps, skew 76.5 ps; TT skew 61.2 ps; FF 291.8 to 346.6 ps, skew 54.8 ps | checks-route-top-7 |
-| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 259.0 to 273.1 ps / 145.6 to 188.5 ps | route-top-7, route-tile-2 |
-| Tile utilization | 58% | 55.8% (routed) | signoff-tile-3 |
-| Outline | 5:1, channels at most 10 um | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um | checks-route-top-7 |
-| Cells | 42,000 per tile, 30,000 top | 22,692 per tile, 13,437 top, 376,509 in all (routed) | signoff-tile-3, route-top-7 |
-| SLVT share | at most 32% | tile 9.1%, top 4.2%, 8.9% of all 376,509 cells | checks-route-top-7 |
-| Static IR drop | 0.6% tile, 1.4% top | tile 0.16%; top 0.79% VDD, 0.74% VSS | signoff-tile-3, signoff-top-4 |
-| DRC, LVS | clean | tile clean; top LVS clean, DRC clean in 247 of 1,232 windows; routing check 1 Corner_Spacing marker on M4 | signoff-tile-3, signoff-top-4 |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95% (one survivor) | signoff-top-4 |
-| Coverage | 90% lines and branches | top 99.7% / 99.3%, tile 99.3% / 98.0% | signoff-top-4, signoff-tile-3 |
+| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +66.2 ps (tiles by their views); flat +44.9 ps on the decision loop | make-signoff-1 (0aa9d02) |
+| Hold at FF | met | tile +11.5 ps; top +10.2 ps; flat +10.2 ps | make-signoff-1 (0aa9d02) |
+| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 61.0 mW | make-signoff-1 (0aa9d02) |
+| Throughput | 1 word per cycle | 1.000 | make-signoff-1 (0aa9d02), bench `+test=workload` |
+| CDR loop latency | at most 16 cycles | 12 | make-signoff-1 (0aa9d02), bench `+test=workload` |
+| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 424.3 to 501.3 ps, skew 77.0 ps; TT 343.2 to 405.5 ps, skew 62.3 ps; FF 300.6 to 354.9 ps, skew 54.3 ps | make-signoff-1 (0aa9d02) |
+| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 257.3 to 279.5 ps / 145.2 to 188.7 ps | make-signoff-1 (0aa9d02) |
+| Tile utilization | 58% at the design point, 51.7 to 58.9% allowed | 56.0% (routed) | make-signoff-1 (0aa9d02) |
+| Outline | 5:1, channels at most 10 um; die area at most 5,197.5 um2 (tile) and 118,581 um2 (top) | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um; 5,197.5 and 118,581 um2 | make-signoff-1 (0aa9d02) |
+| Cells | planned about 21,000 a tile and 15,000 at the top, about 350,000 in all; at most 42,000 a tile and 30,000 at the top | 22,812 a tile, 13,466 at the top, 378,458 in all (routed) | make-signoff-1 (0aa9d02) |
+| SLVT share | at most 32% | tile 9.0%, top 4.4%, 8.9% of all 378,458 cells | make-signoff-1 (0aa9d02) |
+| Static IR drop | 0.6% tile, 1.4% top | tile 0.16% VDD, 0.14% VSS; top 0.83% VDD, 0.76% VSS | make-signoff-1 (0aa9d02) |
+| DRC, LVS, routing | clean | tile clean; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew | make-signoff-1 (0aa9d02) |
+| Mutants | 85% of 30, 70% of 20 | tile 100% and 100%; top 100% and 95% (one survivor) | make-signoff-1 (0aa9d02) |
+| Coverage | 90% lines and branches | tile 99.3% lines, 98.0% branches; top 99.7%, 99.3% | make-signoff-1 (0aa9d02) |
 
-The project's own checks cover what `signoff` does not. Run
-checks-route-top-7 (`make checks` on both routed levels with their SPEF):
+The tile's routed utilization sits under the 58% of the design point, because
+placement removes the 1,731 buffers that synthesis inserted (2.5 points) and
+the clock tree, repair and the ECO's hold buffers added less than the 8% that
+the outline allowed. The planned cell counts are the plan's estimates, and the
+ceilings are the specification's limits.
+
+The project's own checks cover what `signoff` does not (`make checks` and
+`make fourstate`, within make-signoff-1):
 
 | Check | Result |
 |---|---|
-| Scan flush through all 144 chains, both routed netlists | pass |
-| Flat timing across both levels, SS and FF | pass: setup +22.5 ps at SS (decision loop, east copy to west copy), hold +0.1 ps at FF (the same scan link as sign-off's) |
+| Scan flush through the top's 136 chains and the tile's 8, both routed netlists | pass |
+| Flat timing across both levels, SS and FF | pass: setup +44.9 ps at SS (decision loop, east copy through tile 15 to the west copy), hold +10.2 ps at FF |
 | Flat clock insertion and skew, SS, TT and FF | pass (table above) |
-| Floorplan rules on the routed top, outline, channels, SLVT share | pass |
-| Four-state Icarus run, no control output unknown after reset | pass (CI, each landing) |
+| Floorplan rules on both routed levels, outline, channels, SLVT share | pass |
+| Four-state Icarus run, no control output unknown after reset | pass |
 
-Run names refer to the table in [runs/runs.rst](runs/runs.rst); the tile's
-runs are recorded in [runs/signoff_tile.rst](runs/signoff_tile.rst) and the
-top's in [runs/top_routed.rst](runs/top_routed.rst).
+Per-corner timing of the tile, the top and the flat hierarchy in both modes,
+with the decision-loop slack, is in [runs/corner_timing.rst](runs/corner_timing.rst).
 
 ## Tools
 
@@ -72,19 +79,32 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 ## Use
 
     make ci                 # the test command: what CI runs
+    make signoff            # both levels from RTL to GDS, sign-off of each,
+                            #   own checks, hand-off views and timing reports
     make tile top           # both levels to GDS and hand-off views
     make place-tile         # one level to a stage: synth, floorplan, place,
-    make grt-top            #   cts, grt, route, final, views (-tile, -top)
+    make grt-top            #   cts, grt, route, eco, final, views (-tile, -top)
     make checks             # scan flush, flat timing, clock tree, outline and Vt
+    make handoff RUN=name   # the views of both levels, checked, with a manifest
+    make corner-reports     # SS, TT and FF timing in both modes, with the decision loop
     make trial-synthesis    # the tile at 4, 8 and 12 transition classes
     make cases              # regenerate tests/cases from the reference model
     make fourstate          # four-state Icarus check of the outputs after reset
     signoff run signoff/cdr_tile.toml
     signoff run signoff/cdr_top.toml    # after the tile's run, which it reads
 
+`make signoff` runs for about @@HOURS@@ hours at 8 threads (make-signoff-1),
+stops with a non-zero exit on any failure, and ends with a summary in
+`build/signoff_logs/summary.txt`. The ECO stage (`flow/common/eco.tcl`) runs
+between detailed routing and fill on each level: it repairs hold on
+extracted parasitics and reroutes the nets of every conflict that the
+router's own rule check finds on the routed database.
+
 Each level's hand-off views land in `build/LEVEL/views`: GDS, abstract LEF,
 Liberty for SS, TT and FF (one session a corner, from an SDC without a
-driving cell), netlist, SPEF and the SDC of both modes.
+driving cell), netlist, SPEF and the SDC of both modes. `make handoff`
+gathers them in `build/handoff` with a manifest, and the integration notes
+([doc/integration.rst](doc/integration.rst)) say which view serves which use.
 
 `build/` holds every generated file. Stages are keyed on the content of their
 inputs, so a stage reruns only when something it reads has changed.
@@ -104,20 +124,26 @@ inputs, so a stage reruns only when something it reads has changed.
 | `checks/` | the project's own checks and the CI script |
 | `runs/` | run table, run records and layout pictures |
 
-## Open items
+## Open items and weaknesses
 
-`signoff/pending` lists every miss with its figure. In short:
+Nothing is open in `signoff/pending`. These weaknesses are known:
 
-- Top routing: one Corner_Spacing marker on M4 between `net3872` and
-  `net6686` at (557.5, 14.8) um (signoff-top-4), where detailed routing
-  reported no violation. It needs an ECO that reroutes one of the two nets
-  on the routed database, run as a stage of its own, and then a whole run.
-- Weakness: hold at FF is met by 0.6 ps in sign-off and 0.1 ps in flat
-  timing, on scan links between capture flops under neighbouring tiles,
-  whose branches of the clock tree come out up to 11 ps apart after
-  extraction while repair saw them on estimated parasitics. A hold ECO on the
-  routed database would give it margin.
-- Weakness: `make check-floorplan-routed` writes its log to the same file
-  as the placed top's floorplan check (`build/cdr_top/logs/3_9_check_floorplan.log`),
-  so the placed check's log is lost once it runs.
-- The surviving mutant listed in [runs/mutants.rst](runs/mutants.rst).
+- The router's own rule check (`drt::check_drc`) still reports markers on
+  the routed databases that sign-off does not judge: 286 on the tile and 98 on the top, 6 and 4 of them between two nets (make-signoff-1). The ECO
+  reroutes the nets of every marker between two nets once; it does not
+  repeat until none is left.
+- The tile's Liberty view reads the decision loop 28.6 ps more optimistic at
+  SS than flat timing of both netlists (+73.5 ps against +44.9 ps to the west
+  copy, make-signoff-1). The top's sign-off times the tiles by that view, so
+  flat timing is the figure to trust for the loop.
+- The Liberty views carry functional mode only and have no `pg_pin`.
+- The project's per-corner reports hold the clock gates' SE pins at 0 in
+  shift, because OpenSTA passes no rising edge through the ASAP7 gate with
+  SE at 1. Sign-off times the gates as constrained.
+- The surviving mutant (PENABLE stuck at 1 in the APB response state)
+  differs from the design only for a setup phase longer than APB3 allows,
+  for which the interface document gives no outcome. It stays listed in
+  [runs/mutants.rst](runs/mutants.rst).
+- The whole-run `lock` check reads "not applicable" in make-signoff-1,
+  because its clean checkout had no locked limits beside it; the lock is
+  checked by CI on every landing.
