@@ -9,11 +9,12 @@ column along the west edge, with the port buffers of the north pins in a
 band of rows along the north edge. It routes on M1 to M7 and carries its
 power mesh on M8 and M9, fed at the bump points below.
 
-The views come from the routed tile of run route-tile-2 and the routed top of
-run route-top-7. The tile is signed off. The top is not, because sign-off
-found one Corner_Spacing marker on M4 between two signal nets (run
-signoff-top-4), and it passed every other check of that run. Run names refer
-to the project's table of runs.
+Both levels are signed off by run make-signoff-1, one ``make signoff`` from a
+clean checkout of commit ``0aa9d02``. It built the tile and then the top,
+each with the routed ECO stage that repairs hold on extracted parasitics and
+reroutes the nets of rule-check conflicts, ran sign-off on both and collected
+the views. Every figure below comes from make-signoff-1 unless another run
+is named. Run names refer to the project's table of runs.
 
 Views
 =====
@@ -26,7 +27,11 @@ the corner's voltage and temperature and the constraints behind each Liberty
 file, the single macro in the LEF, the single top cell in the GDS, the design
 in the SPEF) and that the GDS, netlist, SPEF and SDC are the ones the build
 holds. If one check fails, nothing is collected. ``RUN`` names the run that
-built the views (``make handoff RUN=route-top-7``).
+built the views (``make handoff RUN=make-signoff-1``, which ``make signoff``
+runs once both levels are built). The manifest of make-signoff-1 gives the
+commit as ``0aa9d02+``. The plus marks a changed file in the checkout, and
+that file was the figure record written by the tile's sign-off before the
+views were collected, not a source file.
 
 ============  ========================================  ===========================================
 View          Files                                     Use
@@ -57,7 +62,7 @@ from the functional SDC with the ``set_driving_cell`` lines taken out, because
 arc. The top's view is timed through the tiles' views of the same corner. The
 input setup and hold arcs are scalar, computed with an ideal edge at the pin,
 and the output arcs are tables over load. The Liberty has no ``pg_pin``, so a
-power-aware flow must take VDD and VSS from the LEF. Its ``area`` (47,400 um2)
+power-aware flow must take VDD and VSS from the LEF. Its ``area`` (47,600 um2)
 is the sum of the cells' areas, not the outline. Because the Liberty carries
 functional mode only, shift timing at the chip must use the netlists and SPEF
 with the shift SDC.
@@ -91,30 +96,33 @@ side of the register crossing in the west column.
 Clock arrival in ps after the edge at the pin:
 
 ==================================  ======  ==============  ==============  ==============  ==================
-Registers or pins                   Count   SS              TT              FF              Run
+Registers or pins                   Count   SS              TT              FF              Source
 ==================================  ======  ==============  ==============  ==============  ==================
-ADC capture registers               897     443.9 to 473.6  352.7 to 381.1  302.4 to 331.2  checks-route-top-7
-Decision registers                  129     438.2 to 463.0  352.7 to 371.4  307.8 to 326.2  checks-route-top-7
-Phase-code registers                8       416.3 to 417.1  335.4 to 336.2  291.8 to 292.7  checks-route-top-7
-All DSP registers, both levels      33,646  416.3 to 492.9  335.4 to 396.7  291.8 to 346.6  checks-route-top-7
-Mean of all DSP registers                   459.4           369.7           322.4           checks-route-top-7
-Tile clock pins                     16      259.0 to 273.1  --              191.1 to 204.4  route-top-7
-``dsp_clk`` budget reference                429.7           344.2           297.6           signoff-top-4
-APB registers                       95      111.2 to 135.9  --              72.6 to 95.3    route-top-7
-``apb_pclk`` budget reference               127.4           101.5           86.9            signoff-top-4
+ADC capture registers               897     442.7 to 474.9  351.6 to 382.1  301.3 to 331.7  flat clock check
+Decision registers                  129     435.6 to 466.6  351.2 to 379.5  307.0 to 333.9  flat clock check
+Phase-code registers                8       426.1 to 426.8  345.5 to 346.3  301.9 to 302.8  flat clock check
+All DSP registers, both levels      33,646  424.3 to 501.3  343.2 to 405.5  300.6 to 354.9  flat clock check
+Mean of all DSP registers                   460.8           371.8           324.9           flat clock check
+Tile clock pins                     16      257.3 to 279.5  --              190.9 to 210.4  top's final report
+``dsp_clk`` budget reference                431.5           346.5           300.1           sign-off
+APB registers                       95      115.6 to 126.7  --              76.2 to 86.7    top's final report
+``apb_pclk`` budget reference               120.0           94.9            80.6            sign-off
 ==================================  ======  ==============  ==============  ==============  ==================
 
-The ADC capture registers take ``adc_sample`` and ``adc_valid``, and the
-decision registers drive ``dec_symbol`` (in the tiles) and ``dec_valid``. The
-rows of checks-route-top-7 come from the project's flat clock check, which
-times both netlists with their SPEF and takes the late arrival with the 5%
-derate. We grouped its per-register report by port. The other rows are midway
-between the early and the late arrival, with the tiles as their views. The
-budget reference is that figure averaged over the top's own registers of the
-clock, and the SDC counts from the register nearest it. In the views of
-route-top-7 that is ``u_reg_bridge.group_rdata[3][11]`` for ``dsp_clk`` and
-``u_apb_regs.response_error`` for ``apb_pclk``. The limits are 595 ps of
-insertion and 100 ps of skew over every DSP register at SS.
+Every row comes from make-signoff-1. The ADC capture registers take
+``adc_sample`` and ``adc_valid``, and the decision registers drive
+``dec_symbol`` (in the tiles) and ``dec_valid``. The project's flat clock
+check times both netlists with their SPEF and takes the late arrival with the
+5% derate. We grouped its per-register report by port. The top's final report
+and sign-off give the midpoint between the early and the late arrival, with
+the tiles as their views. The budget reference is that figure averaged over
+the top's own registers of the clock, and the SDC counts from the register
+nearest it. In the views of make-signoff-1 that is
+``u_capture.g_tile[12].tile_sample[6]`` for ``dsp_clk`` and
+``u_reset.u_sync_apb_reset.first_stage`` for ``apb_pclk``. Sign-off looks for
+the nearest register again at each corner, so its reports may name other
+registers. The limits are 595 ps of insertion and 100 ps of skew over every
+DSP register at SS, against 501.3 ps and 77.0 ps measured.
 
 Port timing
 ===========
@@ -158,20 +166,31 @@ set the reference itself, with ``-reference_pin`` on the clock pin of the
 reference register named under Clocks.
 
 =====================================  =========  ==================
-Path                                   Slack      Run
+Path                                   Slack      Source
 =====================================  =========  ==================
-``pi_code`` setup at SS, from the pin  +79.2 ps   signoff-top-4
-``pi_code`` hold in shift at FF        +7.1 ps    signoff-top-4
-``dec_symbol`` setup at SS             +238.3 ps  route-top-7
-Setup at SS, tiles as views            +53.5 ps   signoff-top-4
-Hold at FF, tiles as views             +0.6 ps    signoff-top-4
-Flat setup at SS                       +22.5 ps   checks-route-top-7
-Flat hold at FF                        +0.1 ps    checks-route-top-7
+``pi_code`` setup at SS, from the pin  +66.2 ps   sign-off
+``pi_code`` hold in shift at FF        +13.6 ps   sign-off
+``dec_symbol`` setup at SS             +234.8 ps  sign-off
+Setup at SS, tiles as views            +66.2 ps   sign-off
+Hold at FF, tiles as views             +10.2 ps   sign-off
+Flat setup at SS                       +44.9 ps   flat timing check
+Flat hold at FF                        +10.2 ps   flat timing check
 =====================================  =========  ==================
 
-The worst setup path of the top, alone and flat, is the decision loop from the
-east copy of the word carry to its west copy. The worst hold path in both is a
-scan link between the capture flops under tiles 5 and 6.
+Every slack comes from make-signoff-1. With the tiles as views, the top's
+worst setup path is the phase code itself (``pi_code[3]``), and the decision
+loop from the east copy of the word carry through tile 15 to its west copy
+follows at +73.5 ps. Flat, the decision loop is the worst path, and the phase
+code keeps its +66.2 ps. The worst hold path, alone and flat, is the APB
+write data from ``apb_pwdata[25]`` to ``u_apb_regs.held_wdata[25]``
+(+10.2 ps). The worst one of ``dsp_clk`` is a scan link between the capture
+flops under tiles 2 and 3 (+10.5 ps alone, +10.2 ps flat).
+
+Flat timing in shift is not part of make-signoff-1's own checks. The Corner
+timing record gives it at SS, TT and FF. The record was written from
+make-signoff-1's databases with the report scripts of commit ``2a968e3``, not
+by the run itself, and holds the clock gates' SE pins at 0 in shift (see What
+was not checked). Its tightest figure is flat hold in shift at FF, +9.4 ps.
 
 Latency
 =======
@@ -187,8 +206,8 @@ run of valid words.
 =============================  ==========  ==================================
 Figure                         Measured    Run
 =============================  ==========  ==================================
-Phase-code latency             12 cycles   signoff-top-4, ``+test=workload``
-Throughput                     1.000 word  signoff-top-4, ``+test=workload``
+Phase-code latency             12 cycles   make-signoff-1, ``+test=workload``
+Throughput                     1.000 word  make-signoff-1, ``+test=workload``
                                per cycle
 =============================  ==========  ==================================
 
@@ -238,7 +257,7 @@ Chains                     Clock     Pins                Flops  End to end
 ``8t + 8`` to ``8t + 15``  dsp_clk   north edge, tile t  250    non-inverting
 =========================  ========  ==================  =====  =============
 
-The lengths come from the scan flush of checks-route-top-7, which shifted a
+The lengths come from the scan flush of make-signoff-1, which shifted a
 pattern through each of the 136 chains of the routed top with the tile
 netlist in its sixteen places, and through the tile's 8 chains alone. That is
 33,741 flops in all, and the longest chain needs 250 shift cycles, or 2.5 us
@@ -265,12 +284,12 @@ TT (0.70 V) with the power of the workload run.
 =======================================  =====  =====  ==============
 Figure                                   VDD    VSS    Run
 =======================================  =====  =====  ==============
-Static drop, top's grid (limit 1.4%)     0.79%  0.74%  signoff-top-4
-Static drop, inside a tile (limit 0.6%)  0.16%  0.16%  signoff-tile-3
+Static drop, top's grid (limit 1.4%)     0.83%  0.76%  make-signoff-1
+Static drop, inside a tile (limit 0.6%)  0.16%  0.14%  make-signoff-1
 =======================================  =====  =====  ==============
 
-The power of the top with its sixteen tiles was 60.9 mW in the workload run at
-TT (signoff-top-4).
+The power of the top with its sixteen tiles was 61.0 mW in the workload run at
+TT (make-signoff-1).
 
 What was not checked
 ====================
@@ -286,10 +305,10 @@ integrator might assume otherwise.
   the currents of the power grid or of the signal and clock wires.
 * Dynamic IR drop. Only the static drop was analysed, and the drop ahead of
   the feed points (bumps, package, chip grid) belongs to the chip.
-* DRC outside the judged windows. Sign-off ran the top's DRC deck in 247 of
-  the die's 1,232 windows and found no judged marker there. The 117,701
-  markers it found in 16 rules that stock blocks also break are not judged
-  (signoff-top-4).
+* DRC outside the judged windows. Sign-off ran the DRC deck in 247 of the
+  top's 1,232 windows and in 36 of the tile's 56, and found no judged marker
+  there. The markers in rules that stock blocks also break are not judged,
+  117,468 in 16 rules on the top and 12,405 in 13 rules on the tile.
 * Antennas. The kit has no antenna rules, so sign-off's antenna check did
   not apply.
 * Clock wire spacing. The routing check held the trunk and tree nets to the
@@ -305,13 +324,14 @@ integrator might assume otherwise.
   not as the shift SDC holds it. Sign-off times the gates as constrained.
 * Shift mode in the Liberty views. The views carry functional timing only.
   Sign-off timed the top in shift through the tiles' views, which were also
-  written from functional constraints, and the project's recorded flat
-  timing is functional only, at SS and FF (checks-route-top-7).
+  written from functional constraints. The flat timing check of
+  make-signoff-1 is functional only, at SS and FF, and flat shift timing is
+  found only in the Corner timing record.
 * Clock-tree arcs in the Liberty views. The ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs of ``dsp_clk`` were not compared with the
-  measured arrival. At SS they read 373.3 ps and 263.6 ps on the rising edge,
-  which match neither the tile pins nor the registers, so the clock table
-  above should be used instead.
+  measured arrival. At SS they read 241.9 ps (min) and 269.9 ps (max) on the
+  rising edge, which is close to the tile clock pins and far ahead of the
+  registers, so the clock table above should be used instead.
 * ``scan_en`` and ``test_mode``. Both are held constant in each mode, so the
   scan-enable tree to every scan flop and clock gate was checked for slew and
   capacitance but never timed.

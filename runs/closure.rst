@@ -113,10 +113,17 @@ Hold at FF after, ECO extraction          +11.5 ps            +10.0 ps
 Setup at SS after, ECO extraction         +15.7 ps            +66.2 ps
 ========================================  ==================  ==================
 
-The top's setup gained 12.7 ps over route-top-7 and flat timing's 22.4 ps,
-because the tile views were now those of the ECO's tile. Its worst path is
-still the decision loop, from ``u_carry.word_carry_east[0]`` through tile 15
-to ``u_carry.word_carry_west[1]``.
+With the tiles as their views, the top's worst setup path is now the phase
+code, ``u_loop_filter.phase`` to ``pi_code[3]`` at +66.2 ps (it was +79.2 ps
+in signoff-top-4, and its registers' clock now arrives about 9 ps later). The
+decision loop follows at +73.5 ps, from ``u_carry.word_carry_east[0]``
+through tile 15 to ``u_carry.word_carry_west[1]`` (+53.5 ps in signoff-top-4).
+Flat, the decision loop is the worst path, at +44.9 ps against +22.5 ps
+before, with the top rebuilt on the new tile's views; we have not traced
+which part of the path gained. The
+worst hold in sign-off and flat is now an APB write-data input
+(``apb_pwdata[25]`` to ``u_apb_regs.held_wdata[25]``, +10.2 ps) rather than a
+scan link.
 
 What was not settled
 ====================
@@ -139,7 +146,7 @@ make-signoff-1
 ==============
 
 One ``make signoff NUM_CORES=8`` from a clean clone of ``0aa9d02`` with an
-empty build folder. Its summary::
+empty build folder, from 19:45 to 22:37 (2 h 51 min). Its summary::
 
    tile             pass    52 min
    signoff_cdr_tile pass    19 min   (beside the top's build)
@@ -147,11 +154,16 @@ empty build folder. Its summary::
    checks           pass    25 min   (beside the top's sign-off)
    handoff          pass     0 min
    signoff_cdr_top  pass    36 min
-   @@CORNER@@
+   corner_reports   pass    26 min   (beside the top's sign-off)
+   fourstate        pass     0 min
+   MAKE SIGNOFF PASS
 
 and the two verdicts::
 
    SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Both runs wrote their figures to runs/signoff.csv (``--record``).
+Both runs wrote their figures to runs/signoff.csv (``--record``). Because
+the tile's run rewrote that file in the checkout before ``make handoff`` ran,
+the hand-off manifest gives the commit as ``0aa9d02+``; no source file
+differed.

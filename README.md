@@ -33,8 +33,8 @@ report, a review or a failing test.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +66.2 ps (tiles by their views); flat +44.9 ps on the decision loop | make-signoff-1 (0aa9d02) |
-| Hold at FF | met | tile +11.5 ps; top +10.2 ps; flat +10.2 ps | make-signoff-1 (0aa9d02) |
+| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +66.2 ps on `pi_code` (tiles by their views); flat +44.9 ps on the decision loop | make-signoff-1 (0aa9d02) |
+| Hold at FF | met | tile +11.5 ps; top +10.2 ps and flat +10.2 ps, both on an APB write-data input | make-signoff-1 (0aa9d02) |
 | Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 61.0 mW | make-signoff-1 (0aa9d02) |
 | Throughput | 1 word per cycle | 1.000 | make-signoff-1 (0aa9d02), bench `+test=workload` |
 | CDR loop latency | at most 16 cycles | 12 | make-signoff-1 (0aa9d02), bench `+test=workload` |
@@ -93,9 +93,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
     signoff run signoff/cdr_tile.toml
     signoff run signoff/cdr_top.toml    # after the tile's run, which it reads
 
-`make signoff` runs for about @@HOURS@@ hours at 8 threads (make-signoff-1),
-stops with a non-zero exit on any failure, and ends with a summary in
-`build/signoff_logs/summary.txt`. The ECO stage (`flow/common/eco.tcl`) runs
+`make signoff` takes about three hours at 8 threads (2 h 51 min in
+make-signoff-1), stops with a non-zero exit on any failure, and ends with a
+summary in `build/signoff_logs/summary.txt`. The ECO stage (`flow/common/eco.tcl`) runs
 between detailed routing and fill on each level: it repairs hold on
 extracted parasitics and reroutes the nets of every conflict that the
 router's own rule check finds on the routed database.
