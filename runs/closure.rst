@@ -65,7 +65,7 @@ flops hang from that tile's tap, and below the taps the tree builder made
 subtrees of different depth: tile 6's capture group went through two levels
 of 16 and 19 sinks, tile 5's through 8 and 13. From the last common buffer
 the capturing clock took 142.8 ps and the launching one 111.7 ps at FF, of
-which about 12 ps is the 5% derate on each side. The flow repairs hold to 20
+which about 13 ps is the 5% derate on each side. The flow repairs hold to 20
 ps on estimated parasitics after the tree, and after extraction the links
 kept well under 1 ps.
 
@@ -120,10 +120,9 @@ decision loop follows at +73.5 ps, from ``u_carry.word_carry_east[0]``
 through tile 15 to ``u_carry.word_carry_west[1]`` (+53.5 ps in signoff-top-4).
 Flat, the decision loop is the worst path, at +44.9 ps against +22.5 ps
 before, with the top rebuilt on the new tile's views; we have not traced
-which part of the path gained. The
-worst hold in sign-off and flat is now an APB write-data input
-(``apb_pwdata[25]`` to ``u_apb_regs.held_wdata[25]``, +10.2 ps) rather than a
-scan link.
+which part of the path gained. The worst hold in sign-off and flat is now an
+APB write-data input (``apb_pwdata[25]`` to ``u_apb_regs.held_wdata[25]``,
++10.2 ps) rather than a scan link.
 
 What was not settled
 ====================
