@@ -166,3 +166,30 @@ Both runs wrote their figures to runs/signoff.csv (``--record``). Because
 the tile's run rewrote that file in the checkout before ``make handoff`` ran,
 the hand-off manifest gives the commit as ``0aa9d02+``; no source file
 differed.
+
+Release runs
+============
+
+``signoff run --release`` was then run on make-signoff-1's databases. The
+tile passed (release-tile-1)::
+
+   SIGNOFF PASS cdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The first run of the top (release-top-1) ran from the working checkout with
+``-D build=`` pointed at make-signoff-1's build folder, and failed two
+checks::
+
+   FAIL  levels       0 of 1 items passed
+           fail cdr_tile: no run of its own has judged this GDS
+   FAIL  record       16 of 17 items passed
+           fail power_mw: 6.2278, recorded as 60.981 (within 1.22)
+
+The tile's own sign-off run is looked for in the checkout's sign-off folder,
+which held the older signoff-tile-3 on the route-tile-2 GDS. Without the
+tile's run, the top's power left out the sixteen tiles' 3.42 mW each. Run
+again from make-signoff-1's own checkout (release-top-2), it gave::
+
+   SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is not declared yet: no ``make signoff`` has run from a clean
+checkout of the commit that carries the final records.

@@ -61,6 +61,9 @@ make-signoff-1/top        0aa9d02   top     GDS          +66.2     0         +10
 make-signoff-1/so-tile    0aa9d02   tile    sign-off     +15.7     0         +11.5     --        0      2,864.8      Closure
 make-signoff-1/so-top     0aa9d02   top     sign-off     +66.2     0         +10.2     --        0      1,757.7      Closure
 make-signoff-1/checks     0aa9d02   both    own checks   +44.9     0         +10.2     --        --     --           Closure
+release-tile-1            d42d1fe   tile    release      +15.7     0         +11.5     --        0      2,864.8      Closure
+release-top-1             d42d1fe   top     failed       +66.2     0         +10.2     --        0      1,757.7      Closure
+release-top-2             0aa9d02   top     release      +66.2     0         +10.2     --        0      1,757.7      Closure
 ========================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out
@@ -74,7 +77,10 @@ ran in a scratch build folder for development. The ECO runs give the figures
 of the ECO's own extraction, and the router's violations as DRC; their
 sign-off runs checked routing and timing only. make-signoff-1 is one ``make
 signoff`` from a clean checkout: its rows are the tile and the top to GDS,
-the sign-off of each, and the project's own checks.
+the sign-off of each, and the project's own checks. The release runs are
+``signoff run --release`` on make-signoff-1's databases; release-top-1 ran
+from another checkout, whose sign-off folder held an older tile run, so its
+``levels`` and ``record`` checks failed (see the record).
 
 The commit is the last one made before the run started. We found it by
 comparing the time stamps of the run's logs, or of the logs of the runs on

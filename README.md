@@ -25,6 +25,17 @@ Every figure below comes from make-signoff-1 at `0aa9d02`. Run names refer to
 the table in [runs/runs.rst](runs/runs.rst), which gives each run's commit,
 and the closure is recorded in [runs/closure.rst](runs/closure.rst).
 
+`signoff run --release` on make-signoff-1's databases passed on both levels
+(runs release-tile-1 and release-top-2):
+
+    SIGNOFF PASS cdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is not declared yet. make-signoff-1 built commit `0aa9d02`, and
+the commit that carries this README differs from it only in documents, run
+records and the project's per-corner report scripts, but no `make signoff`
+from a clean checkout of that commit has run.
+
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
 a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -144,6 +155,6 @@ Nothing is open in `signoff/pending`. These weaknesses are known:
   differs from the design only for a setup phase longer than APB3 allows,
   for which the interface document gives no outcome. It stays listed in
   [runs/mutants.rst](runs/mutants.rst).
-- The whole-run `lock` check reads "not applicable" in make-signoff-1,
-  because its clean checkout had no locked limits beside it; the lock is
-  checked by CI on every landing.
+- The whole runs' `lock` check reads "not applicable" in make-signoff-1,
+  because its clean checkout had no locked limits beside it. The lock passed
+  in both release runs and is checked by CI on every landing.
