@@ -162,6 +162,12 @@ and the two verdicts::
    SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+The routed top and tile of make-signoff-1 (the flow's final pictures):
+
+.. image:: cdr_top_routed.png
+
+.. image:: cdr_tile_routed.png
+
 Both runs wrote their figures to runs/signoff.csv (``--record``). Because
 the tile's run rewrote that file in the checkout before ``make handoff`` ran,
 the hand-off manifest gives the commit as ``0aa9d02+``; no source file

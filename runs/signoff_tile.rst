@@ -103,4 +103,4 @@ no derate); sign-off's mean arrival at SS is 166.7 ps, TT 127.3 ps and FF
 markers lie in rules that stock blocks break too, which sign-off does not
 judge.
 
-.. image:: cdr_tile_routed.png
+.. image:: cdr_tile_routed_route_tile_2.png

@@ -303,7 +303,7 @@ branch: 5 to 6 (+0.6 ps) and 12 to 11 (+2.9 ps), whose level-2 and level-3
 branches came out up to 11 ps apart after extraction (228.5 and 239.4 ps at
 the two level-2 buffers of the east half).
 
-.. image:: cdr_top_routed.png
+.. image:: cdr_top_routed_route_top_7.png
 
 The clock tree of the routed top (OpenROAD's picture of the clock nets, the
 strip only): the trunk along the bottom of the strip from the corner, the

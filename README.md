@@ -155,6 +155,9 @@ Nothing is open in `signoff/pending`. These weaknesses are known:
   differs from the design only for a setup phase longer than APB3 allows,
   for which the interface document gives no outcome. It stays listed in
   [runs/mutants.rst](runs/mutants.rst).
+- The hand-off manifest of make-signoff-1 gives the commit as `0aa9d02+`,
+  because the tile's `--record` rewrote runs/signoff.csv in the checkout
+  before `make handoff` ran. No source file differed.
 - The whole runs' `lock` check reads "not applicable" in make-signoff-1,
   because its clean checkout had no locked limits beside it. The lock passed
   in both release runs and is checked by CI on every landing.
