@@ -227,8 +227,9 @@ fourstate:
 	./checks/fourstate.sh
 
 # Both levels to GDS, sign-off of each, the project's own checks, the hand-off
-# views and the per-corner timing reports. Run it from a clean checkout with
-# an empty build folder to sign the design off.
+# views, the per-corner timing reports and then the release bars of sign-off
+# on both levels. Run it from a clean checkout with an empty build folder to
+# sign the design off.
 .PHONY: signoff
 signoff:
 	BUILD=$(BUILD) SIGNOFF_JOBS=$(NUM_CORES) ./flow/signoff.sh

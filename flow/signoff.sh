@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # make signoff: both levels from the build folder as it stands to GDS, sign-off
-# of each, and the project's own checks, with a summary at the end.
+# of each, the project's own checks, and then the release bars of sign-off on
+# both levels (SIGNOFF_RELEASE=0 leaves them out), with a summary at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 side_jobs=${SIGNOFF_SIDE_JOBS:-6}
+release=${SIGNOFF_RELEASE:-1}
 run=${RUN:-make-signoff}
 build=${BUILD:-build}
 log_dir=$build/signoff_logs
@@ -44,7 +46,21 @@ signoff_level() {
     tail -n 1 "$output" | grep -q "^SIGNOFF PASS"
 }
 
-echo "make signoff at commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo +), $jobs threads"
+# The release run of a level applies the release bars, under which nothing may
+# be open, to the same databases; its record check compares this run's figures
+# with those that the level's --record run wrote into runs/signoff.csv.
+release_level() {
+    local output=$log_dir/release_$1.txt
+    signoff run "signoff/$1.toml" --release -j "$2" -D "build=$build" --out "$build/signoff/release_$1" > "$output" 2>&1
+    cat "$output"
+    tail -n 1 "$output" | grep -q "^SIGNOFF PASS"
+}
+
+# The commit is read before anything is built: the sign-off record later
+# rewrites runs/signoff.csv in the checkout, and the hand-off manifest names
+# the commit that the views were built from.
+commit=$(git rev-parse --short HEAD)$(git diff --quiet HEAD && test -z "$(git status --porcelain)" || echo +)
+echo "make signoff at commit $commit, $jobs threads"
 
 # The tile's sign-off runs beside the top's build, which needs only its views
 if step tile make --no-print-directory tile NUM_CORES="$jobs"; then
@@ -63,7 +79,7 @@ if [ "$top_built" = 1 ]; then
     step signoff_cdr_top signoff_level cdr_top "$jobs" &
     top_signoff=$!
     step checks make --no-print-directory checks
-    step handoff make --no-print-directory handoff RUN="$run"
+    step handoff make --no-print-directory handoff RUN="$run" COMMIT="$commit"
     step corner_reports make --no-print-directory corner-reports RUN="$run"
     wait "$top_signoff" || failed=1
 else
@@ -74,12 +90,32 @@ else
 fi
 step fourstate make --no-print-directory fourstate
 
+# Release bars on both levels, side by side, once both sign-off runs passed
+if [ "$release" = 0 ]; then
+    printf '%-16s %-5s           %s\n' release "OFF" "SIGNOFF_RELEASE=0: the release bars were not applied" | tee -a "$summary"
+elif [ -f "$log_dir/signoff_cdr_tile.txt" ] && [ -f "$log_dir/signoff_cdr_top.txt" ] \
+    && tail -n 1 "$log_dir/signoff_cdr_tile.txt" | grep -q "^SIGNOFF PASS" \
+    && tail -n 1 "$log_dir/signoff_cdr_top.txt" | grep -q "^SIGNOFF PASS"; then
+    step release_cdr_tile release_level cdr_tile "$side_jobs" &
+    tile_release=$!
+    step release_cdr_top release_level cdr_top "$jobs" || failed=1
+    wait "$tile_release" || failed=1
+else
+    skip release_cdr_tile "a level's sign-off run did not pass"
+    skip release_cdr_top "a level's sign-off run did not pass"
+fi
+
 echo
 echo "==== summary"
 cat "$summary"
 for level in cdr_tile cdr_top; do
     tail -n 1 "$log_dir/signoff_$level.txt" 2>/dev/null
 done
+if [ "$release" != 0 ]; then
+    for level in cdr_tile cdr_top; do
+        echo "release: $(tail -n 1 "$log_dir/release_$level.txt" 2>/dev/null)"
+    done
+fi
 if [ "$failed" = 0 ]; then
     echo "MAKE SIGNOFF PASS"
 else

@@ -177,10 +177,14 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--run", default="unnamed")
     parser.add_argument("--rcx-rules", required=True)
+    parser.add_argument("--commit", default="",
+                        help="the commit the views were built from, when the caller "
+                             "read it before the build (make signoff); default: the "
+                             "checkout's commit now, with + if any file differs")
     parser.add_argument("levels", nargs="+", help="LEVEL=BUILD_FOLDER")
     arguments = parser.parse_args()
 
-    commit = checkout_commit()
+    commit = arguments.commit or checkout_commit()
     manifest = arguments.out / "MANIFEST.tsv"
     manifest.unlink(missing_ok=True)
 

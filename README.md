@@ -91,7 +91,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
     make ci                 # the test command: what CI runs
     make signoff            # both levels from RTL to GDS, sign-off of each,
-                            #   own checks, hand-off views and timing reports
+                            #   own checks, hand-off views, timing reports,
+                            #   then signoff run --release on both levels
     make tile top           # both levels to GDS and hand-off views
     make place-tile         # one level to a stage: synth, floorplan, place,
     make grt-top            #   cts, grt, route, eco, final, views (-tile, -top)
@@ -105,8 +106,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
     signoff run signoff/cdr_top.toml    # after the tile's run, which it reads
 
 `make signoff` takes about three hours at 8 threads (2 h 51 min in
-make-signoff-1), stops with a non-zero exit on any failure, and ends with a
-summary in `build/signoff_logs/summary.txt`. The ECO stage (`flow/common/eco.tcl`) runs
+make-signoff-1, which had no release step), stops with a non-zero exit on any
+failure, and ends with a summary in `build/signoff_logs/summary.txt`. Once both
+levels' sign-off runs have passed and recorded their figures, it applies the
+release bars (`signoff run --release`) to both levels side by side;
+`SIGNOFF_RELEASE=0` leaves that step out and the summary says so. The hand-off
+manifest names the commit read before the build began. The ECO stage (`flow/common/eco.tcl`) runs
 between detailed routing and fill on each level: it repairs hold on
 extracted parasitics and reroutes the nets of every conflict that the
 router's own rule check finds on the routed database.
