@@ -11,7 +11,7 @@ CHECK_TOP_SPEF ?= $(wildcard $(DIR_cdr_top)/results/6_final.spef)
 check_spef = $(if $(and $(CHECK_TILE_SPEF),$(CHECK_TOP_SPEF)),$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF))
 
 .PHONY: checks check-scan-shift check-scan-shift-cut check-flat-timing check-clock-tree check-floorplan-summary \
-	check-floorplan-routed check-floorplan-tile-routed check-floorplan-routed-bad
+	check-floorplan-routed check-floorplan-tile-routed check-floorplan-routed-bad check-floorplan-summary-bad
 
 checks: check-scan-shift check-flat-timing check-clock-tree check-floorplan-summary check-floorplan-routed \
 	check-floorplan-tile-routed
@@ -32,6 +32,13 @@ check-clock-tree:
 check-floorplan-summary:
 	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
 	  openroad -no_splash -exit -threads 1 checks/floorplan_summary.tcl
+
+# Must fail: caps below the counts
+check-floorplan-summary-bad:
+	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) CELL_CAPS="20000 30000" \
+	  openroad -no_splash -exit -threads 1 checks/floorplan_summary.tcl > $(BUILD)/checks/floorplan_summary_bad.log 2>&1; \
+	  status=$$?; grep 'cells over their cap' $(BUILD)/checks/floorplan_summary_bad.log; \
+	  grep -q '^CHECK floorplan_summary FAIL' $(BUILD)/checks/floorplan_summary_bad.log && test $$status -ne 0
 
 # The top's floorplan rules on its newest database, which after routing holds
 # the delay cells and repair buffers that the clock-tree stage adds

@@ -1,4 +1,4 @@
-# Outline and all-level SLVT share of the top with its sixteen tiles
+# Outline, cell caps and all-level SLVT share of the top with its sixteen tiles
 
 proc um {value} {
   return [expr {double($value) / [ord::microns_to_dbu 1]}]
@@ -94,10 +94,27 @@ puts [format "floorplan_summary: SLVT tile %d of %d (%.1f%%), top %d of %d (%.1f
   $top_slvt $top_cells [expr {100.0 * $top_slvt / max(1, $top_cells)}]]
 puts [format "floorplan_summary: SLVT over 16 tiles and the top %d of %d cells, %.1f%%" $all_slvt $all_cells $share]
 
+# Cell caps
+# The caps are twice the planned counts. signoff's size check reads its cells
+# setting as the expected synthesised count and allows 1.5 times that, so the
+# caps on placed cells are checked here. CELL_CAPS replaces them only for the
+# must-fail run.
+set caps {42000 30000}
+if {[info exists ::env(CELL_CAPS)] && $::env(CELL_CAPS) ne ""} {
+  set caps $::env(CELL_CAPS)
+}
+lassign $caps tile_cap top_cap
+puts [format "floorplan_summary: cells tile %d (cap %d), top %d (cap %d), all %d" \
+  $tile_cells $tile_cap $top_cells $top_cap $all_cells]
+
 # Verdict
 # The outline is fixed at 5:1, and 1% covers the rounding of the tile to
 # sites and rows.
 set failures 0
+if {$tile_cells > $tile_cap || $top_cells > $top_cap} {
+  puts "floorplan_summary: cells over their cap"
+  incr failures
+}
 if {abs($ratio - 5.0) > 0.05} {
   puts [format "floorplan_summary: aspect %.3f : 1 is off 5 : 1 by more than 1%%" $ratio]
   incr failures

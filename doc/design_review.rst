@@ -32,9 +32,9 @@ row below was fixed in the plan unless it says otherwise. The last column names 
      - Clock insertion to tile 15 on minimum-width M6 with stock settings
        comes to about 625 ps against 595 ps.
      - high
-     - Double-width, double-spaced M6 trunk and tree with large buffers,
-       ICGx2 or larger, and a split budget of 300 ps to the tile clock pin
-       and 200 ps inside the tile.
+     - Double-spaced M6 and M7 trunk and tree at three times the minimum
+       width with large buffers, ICGx2 or larger, and a split budget of
+       300 ps to the tile clock pin and 200 ps inside the tile.
      - The flat skew and insertion script at every corner on the routed
        levels.
    * - 3

@@ -73,7 +73,8 @@ The same ECO stage therefore extracts the routed block, reads the SPEF for
 each corner, and runs ``repair_timing -hold`` to a margin of 10 ps on the top
 and 12 ps on the tile, whose paths read 1 to 2 ps worse in flat timing than
 alone. The chain order, which sets which way each link crosses between
-groups, was left as it was: the repair needed only 10 buffers on the top.
+groups, was left as it was: the repair added only 7 buffers on the top in
+make-signoff-1.
 
 Results
 =======

@@ -115,10 +115,13 @@ synchronizer saw it. The following read of ``id`` then ended at once with X's
 response and was never performed (PSLVERR on the design, OKAY with PRDATA 0
 on the mutant). Neither meets the row for an access after an APB reset, so
 this case can't carry a test either. The integration notes (section Resets)
-give no minimum low time for ``apb_presetn``. They should, because a pulse
-that no rising edge of ``apb_pclk`` samples leaves the slave out of the reset.
+gave no minimum low time for ``apb_presetn``, and now ask for one full period
+of ``apb_pclk``, because a pulse that no rising edge of ``apb_pclk`` samples
+leaves the slave out of the reset.
 The bench's own APB resets are 10 ns long and always sampled.
 
 The probe sweeps offsets and is not a proof. The mutant proof that signoff
 runs has no APB3 constraints and finds a difference within three frames, as
-expected. No mutant run was repeated, because the bench did not change.
+expected. The bench did not change after the probe. make-signoff-1 drew the
+mutants again: the top caught 30 of 30 and 19 of 20, with the same survivor
+109, and the tile caught every mutant of both sets.

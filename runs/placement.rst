@@ -84,4 +84,6 @@ into the loop filter                                     --            +334
 
 The tile's abstract gives its ``word_carry`` to ``carry_out`` arc as 607.8
 ps, port buffers included. Flat timing across both levels, which is the
-judge for these paths, is not run yet.
+judge for these paths, had not run when these placements were made. On the
+routed levels of make-signoff-1 it gives +44.9 ps on the decision loop, +383.1
+ps from prefix stage 6 to 7 and +548.7 ps from the group sums to the majority.

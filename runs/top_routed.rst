@@ -28,6 +28,12 @@ them, and releases them to repair and legalization. Placement then met with
 Clock tree
 ==========
 
+This section describes the tree as it stood in route-top-7. The signed-off
+tree of make-signoff-1 differs in three ways: the trunk and branches use
+BUFx12f (SLVT), its wires on M6 and M7 are three times the minimum width with
+twice the spacing, and the phase-code tap is 42 ps early. The integration
+notes (section Clocks) describe that tree.
+
 ``dsp_clk`` runs from the corner through a trunk of three BUFx24 (SLVT) to
 the middle of the row, and a balanced tree of three buffer levels reaches a
 buffer between each pair of tiles, on double-width M6 and M7. Each last
@@ -134,7 +140,7 @@ Excerpt of its verdict lines::
     drc, slack, clocks, electrical; not applicable: frozen, antenna,
     rebuilt, faults, record
 
-Its figures are recorded in ``runs/signoff.csv``: setup +35.5 ps, hold
+Its figures were recorded in ``runs/signoff.csv``: setup +35.5 ps, hold
 -6.9 ps (the shift-mode output hold since fixed), 60.9 mW for the top with
 its sixteen tiles at TT, 37 minutes on 8 threads, most of it DRC.
 
@@ -334,7 +340,8 @@ removed. It passed 28 checks and failed one:
   (a BUFx2 driving ``reg_wdata[2]`` of tiles 8 to 11) and ``net6686`` (a scan
   enable branch of ``u_reg_bridge``) at (557.545, 14.820) um. Detailed routing
   had ended with no violation, and signoff-top-3's layout had none. The
-  marker stands in ``signoff/pending``.
+  marker stood in ``signoff/pending`` until the ECO stage closed it (see the
+  closure record).
 
 Excerpt of its verdict lines::
 

@@ -51,6 +51,7 @@ the flow builds the count that the RTL's parameter package sets, now 4. At 8
 classes the tile would be 15% wider and 15% taller than the planned
 38.88 x 129.6 um, and at 4 classes it is within 1.5% of it.
 
-The 8% growth is an estimate until the clock tree and repair have run. Placed,
+The 8% growth was an estimate until the clock tree and repair had run. Placed,
 the tile fills 53.1% of its rows at 4 classes and 53.0% at 8, which leaves those
-5 points. Timing is judged after placement and is not part of this record.
+5 points. Routed in make-signoff-1, the tile at 4 classes fills 56.0% with
+2,864.8 um2 of cells. Timing is judged after placement and is not part of this record.
