@@ -9,12 +9,15 @@ column along the west edge, with the port buffers of the north pins in a
 band of rows along the north edge. It routes on M1 to M7 and carries its
 power mesh on M8 and M9, fed at the bump points below.
 
-Both levels are signed off by run make-signoff-1, one ``make signoff`` from a
-clean checkout of commit ``0aa9d02``. It built the tile and then the top,
-each with the routed ECO stage that repairs hold on extracted parasitics and
-reroutes the nets of rule-check conflicts, ran sign-off on both and collected
-the views. Every figure below comes from make-signoff-1 unless another run
-is named. Run names refer to the project's table of runs.
+This is release 1.0, commit ``d956b03``. Both levels are signed off by run
+make-signoff-2, one ``make signoff`` from a clean checkout of that commit. It
+built the tile and then the top, each with the routed ECO stage that repairs
+hold on extracted parasitics and reroutes the nets of rule-check conflicts,
+ran sign-off on both, collected the views, wrote the per-corner reports and
+applied sign-off's release bars to both levels. Its netlists and figures are
+the same as those of the earlier make-signoff-1 (commit ``0aa9d02``). Every
+figure below comes from make-signoff-2 unless another run is named. Run names
+refer to the project's table of runs.
 
 Views
 =====
@@ -27,11 +30,11 @@ the corner's voltage and temperature and the constraints behind each Liberty
 file, the single macro in the LEF, the single top cell in the GDS, the design
 in the SPEF) and that the GDS, netlist, SPEF and SDC are the ones the build
 holds. If one check fails, nothing is collected. ``RUN`` names the run that
-built the views (``make handoff RUN=make-signoff-1``, which ``make signoff``
-runs once both levels are built). The manifest of make-signoff-1 gives the
-commit as ``0aa9d02+``. The plus marks a changed file in the checkout, and
-that file was the figure record written by the tile's sign-off before the
-views were collected, not a source file.
+built the views (``make handoff RUN=make-signoff-2``, which ``make signoff``
+runs once both levels are built). ``make signoff`` passes the commit it read
+before building, so the manifest of make-signoff-2 gives ``d956b03``. Without
+it, ``make handoff`` names the checkout's commit, with a plus when a file in
+the checkout differs from it.
 
 ============  ========================================  ===========================================
 View          Files                                     Use
@@ -109,7 +112,7 @@ APB registers                       95      115.6 to 126.7  --              76.2
 ``apb_pclk`` budget reference               120.0           94.9            80.6            sign-off
 ==================================  ======  ==============  ==============  ==============  ==================
 
-Every row comes from make-signoff-1. The ADC capture registers take
+Every row comes from make-signoff-2. The ADC capture registers take
 ``adc_sample`` and ``adc_valid``, and the decision registers drive
 ``dec_symbol`` (in the tiles) and ``dec_valid``. The project's flat clock
 check times both netlists with their SPEF and takes the late arrival with the
@@ -117,7 +120,7 @@ check times both netlists with their SPEF and takes the late arrival with the
 and sign-off give the midpoint between the early and the late arrival, with
 the tiles as their views. The budget reference is that figure averaged over
 the top's own registers of the clock, and the SDC counts from the register
-nearest it. In the views of make-signoff-1 that is
+nearest it. In the views of make-signoff-2 that is
 ``u_capture.g_tile[12].tile_sample[6]`` for ``dsp_clk`` and
 ``u_reset.u_sync_apb_reset.first_stage`` for ``apb_pclk``. Sign-off looks for
 the nearest register again at each corner, so its reports may name other
@@ -177,7 +180,7 @@ Flat setup at SS                       +44.9 ps   flat timing check
 Flat hold at FF                        +10.2 ps   flat timing check
 =====================================  =========  ==================
 
-Every slack comes from make-signoff-1. With the tiles as views, the top's
+Every slack comes from make-signoff-2. With the tiles as views, the top's
 worst setup path is the phase code itself (``pi_code[3]``), and the decision
 loop from the east copy of the word carry through tile 15 to its west copy
 follows at +73.5 ps. Flat, the decision loop is the worst path, and the phase
@@ -186,10 +189,9 @@ write data from ``apb_pwdata[25]`` to ``u_apb_regs.held_wdata[25]``
 (+10.2 ps). The worst one of ``dsp_clk`` is a scan link between the capture
 flops under tiles 2 and 3 (+10.5 ps alone, +10.2 ps flat).
 
-Flat timing in shift is not part of make-signoff-1's own checks. The Corner
-timing record gives it at SS, TT and FF. The record was written from
-make-signoff-1's databases with the report scripts of commit ``2a968e3``, not
-by the run itself, and holds the clock gates' SE pins at 0 in shift (see What
+Flat timing in shift is not part of the own checks of make-signoff-2. The
+Corner timing record gives it at SS, TT and FF. make-signoff-2 wrote that
+record itself, and it holds the clock gates' SE pins at 0 in shift (see What
 was not checked). Its tightest figure is flat hold in shift at FF, +9.4 ps.
 
 Latency
@@ -206,8 +208,8 @@ run of valid words.
 =============================  ==========  ==================================
 Figure                         Measured    Run
 =============================  ==========  ==================================
-Phase-code latency             12 cycles   make-signoff-1, ``+test=workload``
-Throughput                     1.000 word  make-signoff-1, ``+test=workload``
+Phase-code latency             12 cycles   make-signoff-2, ``+test=workload``
+Throughput                     1.000 word  make-signoff-2, ``+test=workload``
                                per cycle
 =============================  ==========  ==================================
 
@@ -257,7 +259,7 @@ Chains                     Clock     Pins                Flops  End to end
 ``8t + 8`` to ``8t + 15``  dsp_clk   north edge, tile t  250    non-inverting
 =========================  ========  ==================  =====  =============
 
-The lengths come from the scan flush of make-signoff-1, which shifted a
+The lengths come from the scan flush of make-signoff-2, which shifted a
 pattern through each of the 136 chains of the routed top with the tile
 netlist in its sixteen places, and through the tile's 8 chains alone. That is
 33,741 flops in all, and the longest chain needs 250 shift cycles, or 2.5 us
@@ -284,12 +286,12 @@ TT (0.70 V) with the power of the workload run.
 =======================================  =====  =====  ==============
 Figure                                   VDD    VSS    Run
 =======================================  =====  =====  ==============
-Static drop, top's grid (limit 1.4%)     0.83%  0.76%  make-signoff-1
-Static drop, inside a tile (limit 0.6%)  0.16%  0.14%  make-signoff-1
+Static drop, top's grid (limit 1.4%)     0.83%  0.76%  make-signoff-2
+Static drop, inside a tile (limit 0.6%)  0.16%  0.14%  make-signoff-2
 =======================================  =====  =====  ==============
 
 The power of the top with its sixteen tiles was 61.0 mW in the workload run at
-TT (make-signoff-1).
+TT (make-signoff-2).
 
 What was not checked
 ====================
@@ -325,7 +327,7 @@ integrator might assume otherwise.
 * Shift mode in the Liberty views. The views carry functional timing only.
   Sign-off timed the top in shift through the tiles' views, which were also
   written from functional constraints. The flat timing check of
-  make-signoff-1 is functional only, at SS and FF, and flat shift timing is
+  make-signoff-2 is functional only, at SS and FF, and flat shift timing is
   found only in the Corner timing record.
 * Clock-tree arcs in the Liberty views. The ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs of ``dsp_clk`` were not compared with the

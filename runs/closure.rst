@@ -198,5 +198,44 @@ again from make-signoff-1's own checkout (release-top-2), it gave::
 
    SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.0 is not declared yet: no ``make signoff`` has run from a clean
-checkout of the commit that carries the final records.
+Release 1.0
+===========
+
+Two changes to ``make signoff`` came before the release run. It now applies
+the release bars to both levels once their recorded sign-off runs have
+passed, and it hands the commit it read before building to ``make handoff``,
+so that the manifest no longer carries the plus. Release 1.0 is commit
+``d956b03``. make-signoff-2 ran ``make signoff`` from a clean checkout of it,
+beside a copy of the locked limits, with an empty build folder and 8 threads
+(3 h 21 min)::
+
+   tile             pass   47 min
+   signoff_cdr_tile pass   20 min   (beside the top's build)
+   top              pass   65 min
+   checks           pass   24 min   (beside the top's sign-off)
+   handoff          pass    0 min
+   signoff_cdr_top  pass   38 min
+   corner_reports   pass   29 min   (beside the top's sign-off)
+   fourstate        pass    0 min
+   release_cdr_tile pass   17 min   (beside the top's release run)
+   release_cdr_top  pass   36 min
+   MAKE SIGNOFF PASS
+
+The tile and top netlists are byte for byte those of make-signoff-1, and so
+are the final summaries, the ECO reports, the project's checks, the figures
+written to runs/signoff.csv and the per-corner table, apart from its run
+name. The GDS files differ only in their time stamps. The ``lock`` check,
+which had nothing to compare in make-signoff-1's checkout, passed on both
+levels. The hand-off manifest gives commit ``d956b03`` for all 18 views.
+
+The floorplan summary gained the specification's cell caps after the release
+commit (42,000 cells a tile and 30,000 at the top), because sign-off's size
+check reads its ``cells`` setting as the expected count of synthesised cells
+and allows 1.5 times it. Run from the later commit on make-signoff-2's
+databases, it passed::
+
+   floorplan_summary: cells tile 22812 (cap 42000), top 13466 (cap 30000), all 378458
+   CHECK floorplan_summary PASS
+
+With caps of 20,000 and 30,000 (``make check-floorplan-summary-bad``) it
+failed, as it must.

@@ -1,4 +1,4 @@
-.. Written by checks/corner_table.py from run make-signoff-1.
+.. Written by checks/corner_table.py from run make-signoff-2.
 
 =============
 Corner timing

@@ -64,6 +64,13 @@ make-signoff-1/checks     0aa9d02   both    own checks   +44.9     0         +10
 release-tile-1            d42d1fe   tile    release      +15.7     0         +11.5     --        0      2,864.8      Closure
 release-top-1             d42d1fe   top     failed       +66.2     0         +10.2     --        0      1,757.7      Closure
 release-top-2             0aa9d02   top     release      +66.2     0         +10.2     --        0      1,757.7      Closure
+make-signoff-2/tile       d956b03   tile    GDS          +15.7     0         +11.5     0         0      2,864.8      Closure
+make-signoff-2/top        d956b03   top     GDS          +66.2     0         +10.0     0         0      1,757.7      Closure
+make-signoff-2/so-tile    d956b03   tile    sign-off     +15.7     0         +11.5     --        0      2,864.8      Closure
+make-signoff-2/so-top     d956b03   top     sign-off     +66.2     0         +10.2     --        0      1,757.7      Closure
+make-signoff-2/checks     d956b03   both    own checks   +44.9     0         +10.2     --        --     --           Closure
+make-signoff-2/rel-tile   d956b03   tile    release      +15.7     0         +11.5     --        0      2,864.8      Closure
+make-signoff-2/rel-top    d956b03   top     release      +66.2     0         +10.2     --        0      1,757.7      Closure
 ========================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out
@@ -80,7 +87,10 @@ signoff`` from a clean checkout: its rows are the tile and the top to GDS,
 the sign-off of each, and the project's own checks. The release runs are
 ``signoff run --release`` on make-signoff-1's databases; release-top-1 ran
 from another checkout, whose sign-off folder held an older tile run, so its
-``levels`` and ``record`` checks failed (see the record).
+``levels`` and ``record`` checks failed (see the record). make-signoff-2 is the
+release run of 1.0, one ``make signoff`` from a clean checkout of
+``d956b03`` that also applied the release bars to both levels (rel-tile and
+rel-top). It gave the same netlists and figures as make-signoff-1.
 
 The commit is the last one made before the run started. We found it by
 comparing the time stamps of the run's logs, or of the logs of the runs on
