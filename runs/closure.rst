@@ -163,7 +163,8 @@ and the two verdicts::
    SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The routed top and tile of make-signoff-1 (the flow's final pictures):
+The routed top and tile of make-signoff-1 (the flow's final pictures). make-signoff-2
+wrote the same pictures, byte for byte:
 
 .. image:: cdr_top_routed.png
 
@@ -227,6 +228,16 @@ written to runs/signoff.csv and the per-corner table, apart from its run
 name. The GDS files differ only in their time stamps. The ``lock`` check,
 which had nothing to compare in make-signoff-1's checkout, passed on both
 levels. The hand-off manifest gives commit ``d956b03`` for all 18 views.
+
+Excerpt of the top's release run (build/signoff_logs/release_cdr_top.txt)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 67 s
+   PASS  mutants      2 of 2 items passed, 1344 s
+   PASS  drc          3 of 3 items passed, 2145 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The floorplan summary gained the specification's cell caps after the release
 commit (42,000 cells a tile and 30,000 at the top), because sign-off's size
