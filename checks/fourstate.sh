@@ -16,6 +16,6 @@ fi
 
 iverilog -g2012 -o "$out/sim.vvp" -s cdr_top_fourstate_tb \
     rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv \
-    checks/cdr_top_fourstate_tb.sv "$cells" 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
+    checks/cdr_top_fourstate_tb.sv checks/tie_models.v "$cells" 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
 timeout 600 vvp -n "$out/sim.vvp" "${plusargs[@]}" | tee "$out/run.log"
 grep -q "^FOURSTATE PASS" "$out/run.log"

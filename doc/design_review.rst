@@ -158,3 +158,99 @@ row below was fixed in the plan unless it says otherwise. The last column names 
      - medium
      - The held read data is not reset, and the status resets to error.
      - ``+test=dsp_reset``: reads hit by a reset at eight phases.
+
+Release 1.1
+===========
+
+The release 1.1 section of the plan was read against the released design,
+its scripts and the sign-off tool's documented traps, hunting faults of all
+three kinds. Rows R1 to R5 come from that reading. Rows F1 to F3 are findings
+on release 1.0 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Spare flops created before placement reach the scan stitch, whose
+       clock lookup finds only a tie cell and stops, and a ``dont_touch``
+       spare flop stops the tree builder (ODB-0370).
+     - high
+     - Spares are created after global placement and the stitch, named
+       ``spare_*``. Only the logic gates are ``dont_touch``; the flops and the
+       clock gate are fixed but free.
+     - Both levels built to GDS with spares by ``make signoff``, and the
+       scan flush of every chain in ``make checks``.
+   * - R2
+     - A bound of "within 5 ps of flat, or slower" hides hold misses: a view
+       12 ps slow on ``adc_sample`` reads positive hold at the top while
+       flat timing reads -2 ps.
+     - high
+     - The slack through the view may exceed the flat slack by at most 5
+       ps, for setup and hold alike, on every boundary path at SS, TT and
+       FF.
+     - The view-against-flat table of the flat timing check, seen to fail
+       on a view with a shifted arc.
+   * - R3
+     - A plain reroute on the routed database moves neighbours and the top's
+       M6 and M7 clock trunk, and a check of instance places alone passes it.
+     - high
+     - Changed nets are routed in a scratch session from the DEF with every
+       other net held as special wiring, and spliced back. Sign-off's
+       ``frozen`` and ``equiv`` judge the result; the project writes no check
+       of its own.
+     - The trial metal-only ECO (revision bit 0 of each level) judged by
+       sign-off's ``frozen``, ``equiv``, routing, DRC, LVS and timing.
+   * - R4
+     - Shift views lose the gated registers: with SE at 1 the timer passes
+       no edge through the ASAP7 clock gate, so the counters' and
+       accumulators' scan pins have no arcs. Sign-off takes one view a
+       corner, not one a mode.
+     - medium
+     - Shift views are written with the gates' SE held at 0, and every scan
+       pin is checked for arcs. The top's sign-off names the functional
+       views; the shift views are for the integrator, with flat shift timing
+       at SS and FF in the project's checks.
+     - The hand-off check of the views' modes, pins, arcs and supply pins,
+       and flat shift timing in ``make checks``.
+   * - R5
+     - ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+       and ``ICGx1`` match the flow's don't-use patterns, and an ``ICGx1``
+       on a 20-flop bank adds about 34 ps at SS, past the tile's 200 ps.
+     - medium
+     - Clusters use allowed LVT cells: ``INVx2``, ``NAND2x1``, ``NOR2x1``,
+       ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4``, ``SDFHx1``,
+       ``ICGx2``.
+     - The spare census of the floorplan summary, seen to fail on a cluster
+       with a don't-use cell and on a grid with a gap.
+   * - F1
+     - The README named a release by a tag that a clone of the repository
+       does not hold.
+     - low
+     - Releases are named by commit in the release list, with what changed
+       and the run that signed each off.
+     - The release list.
+   * - F2
+     - The README said the router's own rule check reported markers "that
+       sign-off does not judge". Sign-off's routing check runs the same
+       checker and leaves out only its false markers at the checker's tile
+       edges.
+     - medium
+     - Every marker is classified by rule and place, and the routed ECO
+       stage reroutes the nets of every real marker between two nets until
+       none is left.
+     - The marker classification in the ECO report of each level, from the
+       release run.
+   * - F3
+     - The scan-chain order at the top was left untried as the fix at the
+       cause for the FF hold links that the ECO buffers.
+     - low
+     - Not tried in release 1.1, because the spares are created after the
+       stitch and leave the chains as they were. The hold buffers stay.
+     - The ECO report's hold buffer count of both releases in the closure
+       record.

@@ -94,7 +94,8 @@ Top registers
 Index  Name                Type  Reset       Fields
 =====  ==================  ====  ==========  ===============================================
 0x00   ``id``              RO    0x4E424344  identifier
-0x01   ``config``          RO    see right   7:0 tile count (16), 15:8 ``TRANSITION_CLASSES``
+0x01   ``config``          RO    see right   7:0 tile count (16), 15:8 ``TRANSITION_CLASSES``,
+                                                23:16 metal revision
 0x02   ``loop_ctrl``       RW    0x004       3:0 ``kp``, 7:4 ``ki``, 8 ``freeze``
 0x03   ``loop_phase``      RW    0           15:0 phase accumulator ``phi``
 0x04   ``loop_integrator`` RW    0           23:0 integrator ``I``, reads zero-extended
@@ -124,6 +125,7 @@ Index          Name                Type  Reset       Fields
                                                      ``thr0`` to ``thr2``, 3 selects 0
 0x26           ``stats_ctrl``      RW    0x1         0 counting enable; 1 clear all
                                                      (write 1, reads 0)
+0x27           ``revision``        RO    0           7:0 metal revision of the tile
 0x80 + 32p     ``count``           RW    0           19:0 count of phase p, class c,
 + 2c + o                                             outcome o (0 early, 1 late)
 =============  ==================  ====  ==========  ========================================
@@ -133,8 +135,14 @@ for a class at or above ``TRANSITION_CLASSES`` does not exist: its counters
 are unmapped, and its bits in ``class_enable`` and ``class_level`` read 0 and
 ignore writes. ``class_level`` resets to 1 for every class but class 4 (0)
 and class 5 (2), which is 0x55 for the built 4 classes (0x5855 for 8 and
-0x555855 for 12). ``config`` reads 0x0410. With 4 classes each tile has 32
+0x555855 for 12). ``config`` reads 0x000410. With 4 classes each tile has 32
 counters, at indices 0x80 + 32p + 2c + o for c = 0 to 3.
+
+The metal revision fields (``config`` bits 23:16 at the top and ``revision``
+in each tile) are driven by tie cells and have no reset. They read 0 in
+release 1.1, and a metal-only change of a later revision sets them. A write
+to ``revision``, in one tile or by broadcast, ends with PSLVERR and has no
+effect.
 
 The accumulators read and write all 16 bits, and read back zero-extended.
 A write to a counter loads it with bits 19:0 of the written data, so writing

@@ -527,7 +527,9 @@ top         769.856 x 154.03 um die, 5:1    sixteen tiles, 8 um channels, 18 um 
 ==========  ==============================  ===========================================
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test, and the run records name it.
+failing test, and the run records name it. The one change since is the metal
+revision field of release 1.1 (see "ECO readiness" below), whose reason is
+the design review's release 1.1 plan.
 
 Tile boundary
 =============
@@ -567,3 +569,86 @@ The tile registers the strobe and its fields at edge ``k``. At edge ``k + 1``
 a write takes effect, and a read loads ``reg_rdata`` with the register's
 value from before that edge. ``reg_rdata`` is 0 in every other cycle, so the
 top can OR the answers of all tiles.
+
+ECO readiness
+=============
+
+From release 1.1 each level can take a fix after tape-out on the metal and
+via masks alone, and a part tells which metal revision it carries.
+
+Spare cells
+-----------
+
+Spare cells stand in clusters on a regular grid, so that every standard cell
+of a level lies within 25 um of a cluster. A fix then finds its gates within
+a short wire. Each cluster holds cells that cover the usual fixes:
+
+=================  =====  =============================================
+Cell (LVT)         Count  Use
+=================  =====  =============================================
+``INVx2``          2      inversion, small delay
+``NAND2x1``        2      gating, with an inverter an AND
+``NOR2x1``         2      gating, with an inverter an OR
+``AOI22x1``        1      a two-way mux or an AND-OR term
+``OAI22x1``        1      an OR-AND term
+``XOR2x1``         1      a parity or a comparison bit
+``BUFx4``          1      a repeater or a fanout split
+``SDFHx1``         2      a register, with a scan input
+``ICGx2``          1      a clock gate for a new register bank
+``TIELOx1``        1      ties every input of the cluster
+=================  =====  =============================================
+
+Every cell is on the flow's allowed list. An ``ICGx1`` would be barred, and it
+would also add about 34 ps at SS to a 20-flop bank, past the tile's 200 ps of
+internal insertion. The tile carries two columns of clusters about 20 um apart
+in each direction. The top carries clusters along the south strip about every
+40 um and in the west column. Spares are created after global placement and
+after the chains are stitched, at their grid places and ahead of detailed
+placement, with names that begin with ``spare_``, so that the stitch and the
+tree builder can tell them apart and no spare is in a scan chain. Inputs are
+tied low and outputs are left open. A spare flop's clock pin is tied, so it is
+not on the tree. The logic gates are kept from resizing, buffering and removal
+(``dont_touch``). The flops and the clock gate are fixed in place but stay
+free, because a ``dont_touch`` flop stops the tree builder. The project's
+cell figures count spares apart from the design's cells, and the tile's
+utilization band of 51.7 to 58.9% counts them in.
+
+Metal revision
+--------------
+
+Each level has a read-only eight-bit metal revision field: bits 23:16 of the
+top's ``config`` and the tile register ``revision`` (interface document,
+"Top registers" and "Tile registers"). Each bit is the output of a
+``TIELOx1`` instantiated by the wrapper ``cdr_revision``, and the flow places
+a ``TIEHIx1`` right beside each one. A metal-only ECO flips a bit by moving its
+wire from the one cell to the other. Both fields read 0 in release 1.1.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO is a scripted stage on the routed database of a level. It
+takes a list of spare-cell connections and an RTL patch that implements the
+same change. It connects the spares, routes only the changed nets in a
+scratch session from the DEF in which every other net is held as special
+wiring, splices their wiring back and writes the GDS again. The RTL patch is
+applied to a copy of the RTL and synthesized, and sign-off compares the
+result with it (``equiv``). Its own configuration per level freezes the
+placement, the base layers, the clock tree, the pins and the outline, names
+the layers that the ECO may change, and lists the spares used as exceptions.
+
+Timing views
+------------
+
+The top is timed through the tile's Liberty views, so a view must not be more
+optimistic than the layout. On every path across the tile's boundary, at SS,
+TT and FF, the slack through the view may exceed the flat slack of both
+netlists by at most 5 ps, for setup and for hold alike. For hold a slower
+view is the optimistic one, so the bound is on slack and not on delay.
+
+Views are written for both modes at SS, TT and FF, one corner a session. The
+shift views hold the clock gates' SE pins at 0, because the timer passes no
+rising edge through the ASAP7 clock gate with SE at 1, and the gated registers
+would otherwise lose their clock and every arc behind them. The top's
+sign-off reads the functional views, and the shift views are for the
+integrator. Every view carries ``pg_pin`` groups for VDD and VSS with its
+corner's voltage, and each signal pin names its related supplies.

@@ -41,9 +41,12 @@ CLASS_MAP1 = 0x23
 CLASS_ENABLE = 0x24
 CLASS_LEVEL = 0x25
 STATS_CTRL = 0x26
+REVISION = 0x27
 COUNT_BASE = 0x80
 
 ID_VALUE = 0x4E424344
+# metal revision of config and of every tile
+METAL_REVISION = 0x00
 LOOP_CTRL_RESET = 0x004
 ADAPT_CTRL_RESET = 0x31F
 REF_LEVEL_RESET = 0x14
@@ -539,6 +542,8 @@ class Tile:
             return sum(value << (2 * c) for c, value in enumerate(self.class_level)), True
         if index == STATS_CTRL:
             return self.counting, True
+        if index == REVISION:
+            return METAL_REVISION, True
         if index >= COUNT_BASE:
             location = self._locate_count(index)
             if location is None:
@@ -550,8 +555,11 @@ class Tile:
     def is_mapped(self, index):
         return self.read_register(index)[1]
 
+    def is_writable(self, index):
+        return index != REVISION and self.is_mapped(index)
+
     def write_register(self, index, data):
-        if not self.is_mapped(index):
+        if not self.is_writable(index):
             return False
         if index < ADAPT_CTRL:
             phase, slot = divmod(index, 8)
@@ -730,7 +738,7 @@ class CdrTop:
             if index == ID:
                 return ID_VALUE, True
             if index == CONFIG:
-                return TILES | (self.classes << 8), True
+                return TILES | (self.classes << 8) | (METAL_REVISION << 16), True
             if index == LOOP_CTRL:
                 return self.loop_ctrl, True
             if index == LOOP_PHASE:
@@ -760,7 +768,7 @@ class CdrTop:
         if space == "tile":
             return self.tiles[tile].write_register(index, data)
         if space == "broadcast":
-            if not self.tiles[0].is_mapped(index):
+            if not self.tiles[0].is_writable(index):
                 return False
             for each in self.tiles:
                 each.write_register(index, data)

@@ -6,7 +6,8 @@ import pytest
 
 from cdr_model import (
     CLASS_ENABLE, CLASS_LEVEL, CLASS_MAP0, CLASS_MAP1, CLASS_MAP_RESET, CONFIG, GAIN, ID,
-    LOOP_CTRL, LOOP_INTEGRATOR, LOOP_PHASE, STATS_CTRL, SYMBOLS, TAP, THR1, ADAPT_CTRL, CdrTop,
+    LOOP_CTRL, LOOP_INTEGRATOR, LOOP_PHASE, REF_LEVEL, REVISION, STATS_CTRL, SYMBOLS, TAP, THR1,
+    ADAPT_CTRL, CdrTop,
     accumulator_index, broadcast_address, candidates, carry_tables, correct, count_index,
     is_early, join_word, loop_filter, prefix_levels, slice_data, slice_edge, tile_address,
     tile_map, top_address, transition_index)
@@ -298,11 +299,29 @@ def test_fields_of_classes_that_do_not_exist(classes, config, level, enable):
 def test_unmapped_and_refused_accesses():
     top = CdrTop()
     assert top.read(tile_address(2, 7)) == (0, False)
-    assert top.read(tile_address(2, 0x27)) == (0, False)
+    assert top.read(tile_address(2, 0x28)) == (0, False)
     assert top.read(broadcast_address(THR1)) == (0, False)
     assert top.read(0x0400) == (0, False)
     assert not top.write(top_address(ID), 0)
-    assert not top.write(broadcast_address(0x27), 0)
+    assert not top.write(broadcast_address(0x28), 0)
     assert top.write(top_address(LOOP_INTEGRATOR), 0xFFFFFFFF)
     assert top.integrator == -1
     assert top.read(top_address(LOOP_INTEGRATOR)) == (0xFFFFFF, True)
+
+
+def test_metal_revision_reads_zero_and_refuses_writes():
+    top = CdrTop(4)
+    assert top.read(top_address(CONFIG)) == (0x000410, True)
+    assert not top.write(top_address(CONFIG), 0x00FF0000)
+    assert top.write(broadcast_address(REF_LEVEL), 0x5A)
+    for tile in range(16):
+        assert top.read(tile_address(tile, REVISION)) == (0, True)
+    assert not top.write(tile_address(9, REVISION), 0xFF)
+    assert not top.write(broadcast_address(REVISION), 0xFFFFFFFF)
+    assert top.read(broadcast_address(REVISION)) == (0, False)
+    for tile in range(16):
+        assert top.read(tile_address(tile, REVISION)) == (0, True)
+        assert top.read(tile_address(tile, STATS_CTRL)) == (1, True)
+        assert top.read(tile_address(tile, REF_LEVEL)) == (0x5A, True)
+    top.reset()
+    assert top.read(tile_address(3, REVISION)) == (0, True)

@@ -739,10 +739,10 @@ module cdr_top_tb;
   task automatic read_classes();
     apb_result_t result;
     apb_read(top_address(CONFIG), result);
-    if (result.slverr || result.data[7:0] != 8'(TILES) || result.data[31:16] != 0 ||
-        result.data[15:8] < 4 || result.data[15:8] > MAX_CLASSES) begin
-      fail($sformatf("config reads %08h (PSLVERR %0b), expected 16 tiles and 4 to 12 classes", result.data,
-                     result.slverr));
+    if (result.slverr || result.data[7:0] != 8'(TILES) || result.data[31:24] != 0 ||
+        result.data[23:16] != METAL_REVISION || result.data[15:8] < 4 || result.data[15:8] > MAX_CLASSES) begin
+      fail($sformatf("config reads %08h (PSLVERR %0b), expected 16 tiles, 4 to 12 classes and metal revision %02h",
+                     result.data, result.slverr, METAL_REVISION));
       classes = 8;
     end else begin
       classes = int'(result.data[15:8]);
@@ -759,7 +759,7 @@ module cdr_top_tb;
   endfunction
 
   function automatic void shadow_tile_write(int tile, int index, logic [31:0] data);
-    if (!tile_mapped(index, classes)) return;
+    if (!tile_writable(index, classes)) return;
     if (index == STATS_CTRL) begin
       tile_shadow[tile][index] = data & 32'h1;
       if (data[1]) begin
@@ -812,7 +812,7 @@ module cdr_top_tb;
     address = (tile < 0) ? broadcast_address(STATS_CTRL) : tile_address(tile, STATS_CTRL);
     tile_write(tile, STATS_CTRL, pattern(pass, address) & 32'h1);
     for (int index = 0; index < 256; index++) begin
-      if (tile_mapped(index, classes) && index != STATS_CTRL && (counters || !is_count(index))) begin
+      if (tile_writable(index, classes) && index != STATS_CTRL && (counters || !is_count(index))) begin
         address = (tile < 0) ? broadcast_address(index) : tile_address(tile, index);
         tile_write(tile, index, pattern(pass, address));
       end
@@ -821,6 +821,12 @@ module cdr_top_tb;
 
   task automatic write_top_patterns(int pass);
     for (int index = LOOP_CTRL; index < TOP_REGISTERS; index++) top_write(index, pattern(pass, top_address(index)));
+  endtask
+
+  task automatic check_metal_revision(string when);
+    read_expect(top_address(CONFIG), top_reset(CONFIG, classes), {"config ", when});
+    for (int tile = 0; tile < TILES; tile++)
+      read_expect(tile_address(tile, REVISION), {24'h0, METAL_REVISION}, $sformatf("tile %0d revision %s", tile, when));
   endtask
 
   // Run: registers
@@ -839,6 +845,7 @@ module cdr_top_tb;
     check_top_registers();
     check_tile_registers(0);
     check_tile_registers(15);
+    check_metal_revision("after reset");
 
     // tile decoding
     for (int tile = 0; tile < TILES; tile++) tile_write(tile, REF_LEVEL, 32'h30 + 32'(7 * tile));
@@ -904,6 +911,11 @@ module cdr_top_tb;
     access_expect_error(1'b1, broadcast_address(7), "broadcast index 7");
     access_expect_error(1'b1, top_address(ID), "id");
     access_expect_error(1'b1, top_address(CONFIG), "config");
+    access_expect_error(1'b1, tile_address(9, REVISION), "tile 9 revision");
+    access_expect_error(1'b1, broadcast_address(REVISION), "broadcast revision");
+    access_expect_error(1'b0, broadcast_address(REVISION), "broadcast revision");
+    check_metal_revision("after writes to it");
+    check_tile_registers(9);
     for (int bit_number = 10; bit_number <= 14; bit_number++) begin
       for (int index = 0; index < TOP_REGISTERS; index++) begin
         address = top_address(index) | 16'(1 << bit_number);

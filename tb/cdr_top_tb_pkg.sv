@@ -28,6 +28,7 @@ package cdr_top_tb_pkg;
   localparam int LOOP_INTEGRATOR = 'h04;
   localparam int TOP_REGISTERS = 5;
   localparam logic [31:0] ID_VALUE = 32'h4E42_4344;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
 
   function automatic logic [31:0] top_mask(int index);
     case (index)
@@ -41,7 +42,7 @@ package cdr_top_tb_pkg;
   function automatic logic [31:0] top_reset(int index, int classes);
     case (index)
       ID:        return ID_VALUE;
-      CONFIG:    return {16'h0, 8'(classes), 8'(TILES)};
+      CONFIG:    return {8'h0, METAL_REVISION, 8'(classes), 8'(TILES)};
       LOOP_CTRL: return 32'h004;
       default:   return 32'h0;
     endcase
@@ -73,6 +74,7 @@ package cdr_top_tb_pkg;
   localparam int CLASS_ENABLE = 'h24;
   localparam int CLASS_LEVEL = 'h25;
   localparam int STATS_CTRL = 'h26;
+  localparam int REVISION = 'h27;
   localparam int COUNT_BASE = 'h80;
   localparam int MAX_CLASSES = 12;
 
@@ -90,9 +92,13 @@ package cdr_top_tb_pkg;
 
   function automatic bit tile_mapped(int index, int classes);
     if (index < 'h20) return (index % 8) != 7;
-    if (index <= STATS_CTRL) return 1;
+    if (index <= REVISION) return 1;
     if (is_count(index)) return ((index - COUNT_BASE) % 32) < 2 * classes;
     return 0;
+  endfunction
+
+  function automatic bit tile_writable(int index, int classes);
+    return tile_mapped(index, classes) && index != REVISION;
   endfunction
 
   function automatic logic [31:0] tile_mask(int index, int classes);
@@ -137,6 +143,7 @@ package cdr_top_tb_pkg;
       CLASS_ENABLE: return 32'h00F & tile_mask(CLASS_ENABLE, classes);
       CLASS_LEVEL:  return class_level_reset(classes);
       STATS_CTRL:   return 32'h1;
+      REVISION:     return {24'h0, METAL_REVISION};
       default:      return 32'h0;
     endcase
   endfunction
@@ -157,6 +164,7 @@ package cdr_top_tb_pkg;
       CLASS_ENABLE: return "class_enable";
       CLASS_LEVEL:  return "class_level";
       STATS_CTRL:   return "stats_ctrl";
+      REVISION:     return "revision";
       default:      return $sformatf("tile index 0x%02h", index);
     endcase
   endfunction

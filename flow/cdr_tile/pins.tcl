@@ -31,3 +31,12 @@ for {set i 0} {$i < $chains} {incr i} {
   set names [list [lindex [port_bits scan_in] $i] [lindex [port_bits dec_symbol] $i] [lindex [port_bits scan_out] $i]]
   spread_pins $names M5 north [expr {$i * $strip + 0.2}] [expr {($i + 1) * $strip - 0.2}] $straps
 }
+
+# Metal revision ties
+# The tie repair that follows would replace each with a new cell of another
+# name, and the metal-only ECO finds them by name.
+set revision_ties [get_cells -hierarchical *g_bit*tie_cell]
+if {[llength $revision_ties] != 8} {
+  utl::error FLW 952 "[llength $revision_ties] metal revision ties found, 8 expected"
+}
+set_dont_touch $revision_ties

@@ -34,3 +34,12 @@ set first [[lindex [lsort -integer -index 0 $tiles] 0 1] getBBox]
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 create_blockage -region [list [ord::dbu_to_microns [$first xMin]] [ord::dbu_to_microns [$first yMin]] \
   [ord::dbu_to_microns [$die xMax]] [expr {[ord::dbu_to_microns [$first yMax]] + $halo_y}]]
+
+# Metal revision ties
+# The tie repair that follows would replace each with a new cell of another
+# name, and the metal-only ECO finds them by name.
+set revision_ties [get_cells -hierarchical *g_bit*tie_cell]
+if {[llength $revision_ties] != 8} {
+  utl::error FLW 953 "[llength $revision_ties] metal revision ties found, 8 expected"
+}
+set_dont_touch $revision_ties

@@ -23,7 +23,8 @@ export MIN_ROUTING_LAYER = M2
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PIN_PROCS = $(PROJECT_DIR)/flow/common/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/post_floorplan.tcl
+export SCAN_REPLACE_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 
 # Placement
 # Chains are stitched once the placer has spread the flops, and repair and the
@@ -33,7 +34,7 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Project settings that the stage keys cover
-export KEY_VARS = SCAN_CHAINS SCAN_PIN_SIDE PIN_PROCS MACROS_PLACED
+export KEY_VARS = SCAN_CHAINS SCAN_PIN_SIDE PIN_PROCS MACROS_PLACED SCAN_REPLACE_TCL
 
 # Clock tree, routing and finishing
 # Synthesis and placement are closed at SS alone. From the tree on, repair sees

@@ -30,7 +30,7 @@ module tile_regs #(
 
   localparam int SLOTS = 2 * TRANSITION_CLASSES;
 
-  // Setting indices
+  // Register indices
   localparam logic [7:0] ADAPT_CTRL   = 8'h20;
   localparam logic [7:0] REF_LEVEL    = 8'h21;
   localparam logic [7:0] CLASS_MAP0   = 8'h22;
@@ -38,6 +38,7 @@ module tile_regs #(
   localparam logic [7:0] CLASS_ENABLE = 8'h24;
   localparam logic [7:0] CLASS_LEVEL  = 8'h25;
   localparam logic [7:0] STATS_CTRL   = 8'h26;
+  localparam logic [7:0] REVISION     = 8'h27;
 
   // Reset values
   localparam logic [47:0] CLASS_MAP_RESET = 48'h5735_1670_4264;
@@ -120,6 +121,13 @@ module tile_regs #(
     end
   end
 
+  // Metal revision
+  logic [7:0] revision;
+
+  cdr_revision metal_revision (
+    .value (revision)
+  );
+
   // Read data
   logic [6:0][15:0]                      phase_accumulator;
   logic [2*TRANSITION_CLASSES-1:0][19:0] phase_count;
@@ -150,6 +158,7 @@ module tile_regs #(
         CLASS_ENABLE: read_value = 32'(class_enable);
         CLASS_LEVEL:  read_value = 32'(class_level);
         STATS_CTRL:   read_value = 32'(count_enable);
+        REVISION:     read_value = 32'(revision);
         default:      read_value = '0;
       endcase
     end

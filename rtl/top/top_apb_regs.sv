@@ -29,6 +29,8 @@ module top_apb_regs #(
 );
 
   // Tile register map
+  localparam logic [7:0] TILE_REVISION = 8'h27;
+
   function automatic logic tile_index_mapped(input logic [7:0] index);
     logic mapped;
     if (index[7]) begin
@@ -36,7 +38,7 @@ module top_apb_regs #(
     end else if (index < 8'h27) begin
       mapped = index[2:0] != 3'd7;
     end else begin
-      mapped = 1'b0;
+      mapped = index == TILE_REVISION;
     end
     return mapped;
   endfunction
@@ -45,19 +47,21 @@ module top_apb_regs #(
   logic [7:0] index;
   logic       top_space;
   logic       broadcast;
+  logic       read_only_write;
   logic       address_error;
 
-  assign index     = apb_paddr[9:2];
-  assign top_space = !apb_paddr[15];
-  assign broadcast = apb_paddr[15] && apb_paddr[14];
+  assign index           = apb_paddr[9:2];
+  assign top_space       = !apb_paddr[15];
+  assign broadcast       = apb_paddr[15] && apb_paddr[14];
+  assign read_only_write = apb_pwrite && (index == TILE_REVISION);
 
   always_comb begin
     if (top_space) begin
       address_error = (apb_paddr[14:10] != 5'd0) || (index > 8'h04) || (apb_pwrite && index <= 8'h01);
     end else if (broadcast) begin
-      address_error = !apb_pwrite || !tile_index_mapped(index);
+      address_error = !apb_pwrite || !tile_index_mapped(index) || read_only_write;
     end else begin
-      address_error = !tile_index_mapped(index);
+      address_error = !tile_index_mapped(index) || read_only_write;
     end
   end
 

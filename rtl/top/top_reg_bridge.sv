@@ -40,8 +40,7 @@ module top_reg_bridge #(
   localparam logic [7:0] INDEX_LOOP_PHASE      = 8'h03;
   localparam logic [7:0] INDEX_LOOP_INTEGRATOR = 8'h04;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4E424344;
-  localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'(TRANSITION_CLASSES), 8'd16};
+  localparam logic [31:0] ID_VALUE = 32'h4E424344;
 
   // A tile's answer reaches the group OR four edges after the start (group register, tile input
   // register, tile read data, group OR)
@@ -107,6 +106,13 @@ module top_reg_bridge #(
     end
   end
 
+  // Metal revision
+  logic [7:0] revision;
+
+  cdr_revision u_metal_revision (
+    .value (revision)
+  );
+
   // Top registers, written and read on the edge after the start
   logic [31:0] top_rdata;
 
@@ -118,7 +124,7 @@ module top_reg_bridge #(
   always_comb begin
     case (access_index)
       INDEX_ID:              top_rdata = ID_VALUE;
-      INDEX_CONFIG:          top_rdata = CONFIG_VALUE;
+      INDEX_CONFIG:          top_rdata = {8'd0, revision, 8'(TRANSITION_CLASSES), 8'd16};
       INDEX_LOOP_CTRL:       top_rdata = {23'd0, loop_ctrl};
       INDEX_LOOP_PHASE:      top_rdata = {16'd0, loop_phase};
       INDEX_LOOP_INTEGRATOR: top_rdata = {8'd0, loop_integrator};
