@@ -80,6 +80,8 @@ set plain {}
 set clock_gates 0
 set slvt 0
 set macros {}
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -91,6 +93,14 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} continue
+
+  # Spares fill rows like any cell but are counted apart, and their flops
+  # are on no chain
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cells
   if {[string match *_SL $name]} {
     incr slvt
@@ -115,8 +125,10 @@ if {[dict get $target clock_gates]} {
 } else {
   puts "     $clock_gates clock gates"
 }
+puts [format "     %d spare cells, %.1f um2, apart from the figures above" $spares $spare_area]
 
 # Utilization and outline
+# Spare cells count towards utilization.
 if {[dict get $target utilization] ne ""} {
   lassign [dict get $target utilization] low high
   result [expr {$utilization >= $low && $utilization <= $high}] \

@@ -40,9 +40,7 @@ export MACRO_ROWS_HALO_Y = 2
 # released to repair and legalization.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/cdr_top/pre_place.tcl
-export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cdr_top/post_place.tcl
-export KEY_VARS += SCAN_STITCH_TCL
 
 # Scan
 export SCAN_CHAINS = 8

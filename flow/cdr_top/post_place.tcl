@@ -1,4 +1,5 @@
-# After global placement: scan chains, and the loop filter's registers released
+# After global placement: scan chains, the loop filter's registers released,
+# then the spare cells
 
 source $::env(SCAN_STITCH_TCL)
 
@@ -10,3 +11,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "post_place: $released loop-filter registers released"
+
+source $::env(SPARES_TCL)

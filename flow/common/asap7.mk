@@ -29,12 +29,16 @@ export SCAN_REPLACE_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 # Placement
 # Chains are stitched once the placer has spread the flops, and repair and the
 # detailed placer then buffer and legalize them with the rest.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+# Spare-cell clusters, created after the stitch (sourced by the hook above and
+# by the top's own); named here so that the placement key reads its content
+export SPARES_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
 # Project settings that the stage keys cover
-export KEY_VARS = SCAN_CHAINS SCAN_PIN_SIDE PIN_PROCS MACROS_PLACED SCAN_REPLACE_TCL
+export KEY_VARS = SCAN_CHAINS SCAN_PIN_SIDE PIN_PROCS MACROS_PLACED SCAN_REPLACE_TCL SPARES_TCL SCAN_STITCH_TCL
 
 # Clock tree, routing and finishing
 # Synthesis and placement are closed at SS alone. From the tree on, repair sees
