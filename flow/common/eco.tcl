@@ -14,9 +14,13 @@
 # can sit one track from another net's via, and the router's check then finds
 # Corner Spacing between the two on the written database (run signoff-top-4:
 # an M4 patch 64 nm long beside a VIA34 of another net, 34 nm apart corner to
-# corner against 40). The nets of every marker that joins two different
-# signal nets are found by query on the database, their wires destroyed and
-# routed again with their global-route guides.
+# corner against 40).
+#
+# The check on the whole die also reports false markers along the sides of its
+# own check tiles, where a wire that runs on into the next tile is checked as if
+# it ended. checks/router_markers.py sorts these out by place. They are
+# reported and left alone, and the nets of every other marker are routed again
+# until none is left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -42,40 +46,106 @@ proc side {step db out} {
     $::env(PROJECT_DIR)/flow/common/eco_side.tcl > $log 2>@1
 }
 
-# Markers of a rule check report: the count, the count that join two or more
-# different nets, and the signal nets of those. A clock net keeps its tree
-# wiring when it meets a signal net.
-proc conflict_nets {block file} {
-  set stream [open $file]
-  set text [read $stream]
+# Markers of a rule check report, sorted by checks/router_markers.py into
+# checker tile-edge markers and real ones. Returns the count of real markers
+# and the signal nets that a reroute can move. A clock net keeps its tree
+# wiring when it meets a signal net. A real marker on no signal net fails the
+# stage, since no reroute clears it.
+proc classify {block report label} {
+  set grid [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set die [$block getDieArea]
+  set markers [file rootname $report].tsv
+  set table [exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/checks/router_markers.py $report \
+    --dbu [$block getDbUnitsPerMicron] --markers $markers \
+    --die [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+    --grid-x [lindex $lines_x 0] [expr {[lindex $lines_x 1] - [lindex $lines_x 0]}] [llength $lines_x] \
+    --grid-y [lindex $lines_y 0] [expr {[lindex $lines_y 1] - [lindex $lines_y 0]}] [llength $lines_y]]
+  say "rule check $label:\n$table"
+
+  set stream [open $markers]
+  set rows [split [string trimright [read $stream] "\n"] "\n"]
   close $stream
-  set markers [regexp -all -line {^violation type:} $text]
-  set pairs 0
+  set real 0
   set nets {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set names {}
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
+  foreach row $rows {
+    lassign [split $row "\t"] kind rule layer box names
+    if {$kind ne "real"} continue
+    incr real
+    set signal {}
+    set clock {}
+    # Split, not read as a list, to keep the escapes in bus names (bank\[0\])
+    foreach name [split $names " "] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "eco: the rule check names net $name, which the database does not hold"
       }
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      lappend names $name
-    }
-    set names [lsort -unique $names]
-    if {[llength $names] < 2} continue
-    incr pairs
-    set signal {}
-    foreach name $names {
-      if {[[$block findNet $name] getSigType] ne "CLOCK"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock $name
+      } else {
         lappend signal $name
       }
     }
-    lappend nets {*}[expr {[llength $signal] ? $signal : $names}]
+    if {![llength $signal] && ![llength $clock]} {
+      error "eco: real $rule marker on $layer at ($box) touches no signal net"
+    }
+    lappend nets {*}[expr {[llength $signal] ? $signal : $clock}]
   }
-  return [list $markers $pairs [lsort -unique $nets]]
+  return [list $real [lsort -unique $nets]]
+}
+
+# Destroy the wires of the given nets and route them again on their
+# global-route guides. A pin left without an access point stops the router
+# (DRT-1231). The nets of that pin's cell then lose their wires too, and
+# routing starts again.
+proc reroute {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  say "wires of [llength $names] nets destroyed and routed again"
+
+  set drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+  set log $::env(LOG_DIR)/5_2_eco.log
+  set seen [expr {[file exists $log] ? [file size $log] : 0}]
+  for {set attempt 1} {[catch {detailed_route -output_drc $drc -verbose 1} message]} {incr attempt} {
+    set stream [open $log]
+    seek $stream $seen
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed routing stopped at $pin, which names no cell"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    say "routing stopped at $pin without an access point: the wires of [$inst getName] destroyed, attempt [expr {$attempt + 1}]"
+  }
+
+  set left 0
+  if {[file exists $drc]} {
+    set stream [open $drc]
+    set left [regexp -all {violation type} [read $stream]]
+    close $stream
+  }
+  if {$left} {
+    error "eco: detailed routing left $left violations ($drc)"
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
 }
 
 # Connections of every net, with the place and master of each cell on it
@@ -110,8 +180,8 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 set block [ord::get_db_block]
 
-lassign [conflict_nets $block $reports/5_2_eco_check_before.rpt] markers pairs reroute
-say "rule check: $markers markers, $pairs between two nets ([join $reroute { }])"
+lassign [classify $block $reports/5_2_eco_check_before.rpt "before the ECO"] real reroute
+say "real markers: $real, on nets [join $reroute { }]"
 
 # Hold on extracted parasitics
 if {$hold_margin > 0} {
@@ -155,62 +225,36 @@ if {$hold_margin > 0} {
 }
 
 # Reroute
-# The nets of the rule check's markers and the nets that the repair changed
-# lose their wires and are routed again on their global-route guides.
+# The nets of real markers and the nets that the repair changed lose their
+# wires and are routed again on their global-route guides. Tile-edge markers
+# are only reported.
 if {![llength $reroute]} {
-  say "nothing to repair"
+  say "nothing to repair, the database is copied unchanged"
   close $log
   file copy -force $results/5_2_droute.odb $results/5_2_route.odb
   exit
 }
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-say "wires of [llength $reroute] nets destroyed and routed again"
-# A pin left without an access point stops the router (DRT-1231). The nets of
-# that pin's cell then lose their wires too, and routing starts again.
-set drc $reports/5_2_eco_drc.rpt
-for {set attempt 1} {[catch {detailed_route -output_drc $drc -verbose 1} message]} {incr attempt} {
-  set stream [open $::env(LOG_DIR)/5_2_eco.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {$attempt >= 3 || ![llength $pins]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set pin [lindex $pins end]
-  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing stopped at $pin, which names no cell"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  say "routing stopped at $pin without an access point: the wires of [$inst getName] destroyed, attempt [expr {$attempt + 1}]"
-}
-set left 0
-if {[file exists $drc]} {
-  set stream [open $drc]
-  set left [regexp -all {violation type} [read $stream]]
-  close $stream
-}
-if {$left} {
-  error "eco: detailed routing left $left violations ($drc)"
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-write_db $results/5_2_route.odb
 
-# The result, read afresh
-side check $results/5_2_route.odb $reports/5_2_eco_check_after.rpt
-lassign [conflict_nets $block $reports/5_2_eco_check_after.rpt] markers pairs nets
-say "rule check after the ECO: $markers markers, $pairs between two nets ([join $nets { }])"
+# Check and reroute until no real marker is left. Each round's database gets
+# a name of its own, so a failed stage leaves no 5_2_route.odb behind.
+set rounds 4
+set routed $results/5_2_eco_round.odb
+for {set round 1} {1} {incr round} {
+  say "round $round"
+  reroute $block $reroute
+  write_db $routed
+  side check $routed $reports/5_2_eco_check_after.rpt
+  lassign [classify $block $reports/5_2_eco_check_after.rpt "after round $round"] real reroute
+  if {!$real} break
+  say "real markers: $real, on nets [join $reroute { }]"
+  if {$round >= $rounds} {
+    close $log
+    error "eco: $real real markers are left after $rounds rounds ($reports/5_2_eco_check_after.rpt)"
+  }
+}
+say "no real marker left after round $round"
+file rename -force $routed $results/5_2_route.odb
+
 if {$hold_margin > 0} {
   side extract $results/5_2_route.odb $results/5_2_eco_after.spef
   read_parasitics $results/5_2_eco_after.spef
