@@ -10,6 +10,12 @@ CHECK_TILE_SPEF ?= $(wildcard $(DIR_cdr_tile)/results/6_final.spef)
 CHECK_TOP_SPEF ?= $(wildcard $(DIR_cdr_top)/results/6_final.spef)
 check_spef = $(if $(and $(CHECK_TILE_SPEF),$(CHECK_TOP_SPEF)),$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF))
 
+# Flat runs keep their netlists and logs here, and write the tables of the
+# tile's views against flat timing to VIEW_TABLES
+FLAT_OUT ?= $(BUILD)/checks/flat
+VIEW_TABLES ?= runs
+CHECK_TILE_VIEWS ?= $(DIR_cdr_tile)/views
+
 .PHONY: checks check-scan-shift check-scan-shift-cut check-flat-timing check-clock-tree check-floorplan-summary \
 	check-floorplan-routed check-floorplan-tile-routed check-floorplan-routed-bad check-floorplan-summary-bad
 
@@ -24,10 +30,11 @@ check-scan-shift-cut:
 	FLOW_HOME=$(FLOW_HOME) ./checks/scan_shift.sh --cut-link $(CHECK_TILE_DB)
 
 check-flat-timing:
-	FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh timing $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef)
+	FLAT_OUT=$(FLAT_OUT) FLAT_RUN=$(RUN) FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh --views $(CHECK_TILE_VIEWS) \
+	  --table $(VIEW_TABLES)/views_func.rst timing $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef)
 
 check-clock-tree:
-	FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh clock $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef)
+	FLAT_OUT=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh clock $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef)
 
 check-floorplan-summary:
 	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
@@ -58,3 +65,53 @@ check-floorplan-routed-bad:
 	$(MAKE) check-floorplan-top FLOORPLAN_DB=$(BUILD)/checks/floorplan_bad.odb > $(BUILD)/checks/floorplan_bad.log 2>&1; \
 	  status=$$?; grep '^FAIL no cell beside the tiles' $(BUILD)/checks/floorplan_bad.log; \
 	  grep -q '^FAIL no cell beside the tiles' $(BUILD)/checks/floorplan_bad.log && test $$status -ne 0
+
+# Spare census
+# The census holds each cluster's masters to the don't-use list of the flow.
+check-floorplan-summary check-floorplan-summary-bad check-spare-census-dont-use check-spare-census-gap: \
+	export DONT_USE_CELLS := $(DONT_USE_CELLS)
+
+.PHONY: check-spare-census-dont-use check-spare-census-gap
+
+# Must fail: a tile cluster holding a don't-use NAND2xp5
+check-spare-census-dont-use:
+	mkdir -p $(BUILD)/checks
+	IN_DB=$(CHECK_TILE_DB) BAD_DB=$(BUILD)/checks/spares_dont_use.odb SPARE_FAULT=dont_use \
+	  openroad -no_splash -exit -threads 1 checks/spares_bad_db.tcl
+	TILE_DB=$(BUILD)/checks/spares_dont_use.odb TOP_DB=$(CHECK_TOP_DB) \
+	  openroad -no_splash -exit -threads 1 checks/floorplan_summary.tcl > $(BUILD)/checks/spares_dont_use.log 2>&1; \
+	  status=$$?; grep 'spare fault' $(BUILD)/checks/spares_dont_use.log; \
+	  grep -q "spare fault: NAND2xp5_ASAP7_75t_L matches the don't-use pattern" $(BUILD)/checks/spares_dont_use.log && \
+	  grep -q '^CHECK floorplan_summary FAIL' $(BUILD)/checks/spares_dont_use.log && test $$status -ne 0
+
+# Must fail: the top's grid without the strip cluster at the middle of the die
+check-spare-census-gap:
+	mkdir -p $(BUILD)/checks
+	IN_DB=$(CHECK_TOP_DB) BAD_DB=$(BUILD)/checks/spares_gap.odb SPARE_FAULT=gap \
+	  openroad -no_splash -exit -threads 1 checks/spares_bad_db.tcl
+	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(BUILD)/checks/spares_gap.odb \
+	  openroad -no_splash -exit -threads 1 checks/floorplan_summary.tcl > $(BUILD)/checks/spares_gap.log 2>&1; \
+	  status=$$?; grep 'spare fault\|spare reach' $(BUILD)/checks/spares_gap.log; \
+	  grep -q 'spare fault: .* um from the nearest cluster' $(BUILD)/checks/spares_gap.log && \
+	  grep -q '^CHECK floorplan_summary FAIL' $(BUILD)/checks/spares_gap.log && test $$status -ne 0
+
+# Tile views against flat timing
+# check-flat-timing compares the functional views at SS, TT and FF, and
+# check-flat-shift times shift flat at SS and FF against the shift views.
+.PHONY: check-flat-shift check-flat-views-bad
+checks: check-flat-shift
+
+check-flat-shift:
+	FLAT_OUT=$(FLAT_OUT) FLAT_RUN=$(RUN) FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh --views $(CHECK_TILE_VIEWS) \
+	  --table $(VIEW_TABLES)/views_shift.rst shift $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef)
+
+# Must fail: the SS view with every arc into carry_out made 20 ps faster
+check-flat-views-bad:
+	rm -rf $(BUILD)/checks/views_bad
+	mkdir -p $(BUILD)/checks/views_bad
+	python3 checks/shift_arc.py --view $(CHECK_TILE_VIEWS)/cdr_tile_SS.lib --out $(BUILD)/checks/views_bad/cdr_tile_SS.lib
+	FLAT_CORNERS=SS FLAT_OUT=$(BUILD)/checks/views_bad FLOW_HOME=$(FLOW_HOME) ./checks/flat.sh --views $(BUILD)/checks/views_bad \
+	  --table $(BUILD)/checks/views_bad/views_func.rst timing $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(check_spef) \
+	  > $(BUILD)/checks/views_bad/flat.log 2>&1; \
+	  status=$$?; grep '^view_table: FAIL carry_out' $(BUILD)/checks/views_bad/flat.log; \
+	  grep -q '^view_table: FAIL carry_out setup at SS' $(BUILD)/checks/views_bad/flat.log && test $$status -ne 0

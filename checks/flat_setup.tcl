@@ -38,24 +38,35 @@ if {[llength $tiles] != 16} {
 
 # Parasitics
 # Routed SPEF of each level when given, or else the placement estimates that
-# the export wrote from each database.
-set top_spef $::env(TOP_SPEF)
-set tile_spef $::env(TILE_SPEF)
-if {$top_spef ne "" && $tile_spef ne ""} {
+# the export wrote from each database. flat.sh has split them into the top's
+# own nets, the tile's own nets and the nets across the tile's edge, which
+# are joined at the tile pins and read whole.
+if {$::env(TOP_SPEF) ne "" && $::env(TILE_SPEF) ne ""} {
   set ::flat_parasitics "routed SPEF"
 } else {
-  set top_spef $netlists/cdr_top.estimate.spef
-  set tile_spef $netlists/cdr_tile.estimate.spef
   set ::flat_parasitics "placement estimates (no routed SPEF)"
 }
-foreach file [list $top_spef $tile_spef] {
-  if {![file exists $file]} {
-    stop "missing $file"
+foreach part {top_inner tile_inner boundary} {
+  if {![file exists $netlists/$part.spef]} {
+    stop "missing $netlists/$part.spef"
   }
 }
-read_spef $top_spef
+read_spef $netlists/top_inner.spef
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $tile_spef
+  read_spef -path [get_full_name $tile] $netlists/tile_inner.spef
+}
+read_spef $netlists/boundary.spef
+
+# A net whose parasitics miss its driver or a load is timed as a bare wire
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  stop "cannot read the parasitic annotation: $annotation"
+}
+regexp {Found (\d+) unannotated drivers} $annotation -> bare
+puts "flat: parasitics on every driver but $bare, $partial partially annotated"
+if {$partial > 0} {
+  report_parasitic_annotation -report_unannotated
+  stop "$partial drivers have partial parasitics"
 }
 
 # Clocks
@@ -68,9 +79,24 @@ foreach level {cdr_tile cdr_top} {
   close $state
 }
 set ::clock_tree_built [expr {[dict get $trees cdr_tile] eq "built" && [dict get $trees cdr_top] eq "built"}]
-read_sdc constraints/cdr_top_func.sdc
 
-puts "flat: corner $corner, parasitics from $::flat_parasitics"
+# Clock gate test pins
+# Shift holds every clock gate's SE at 1, and the ASAP7 gate then passes no
+# rising edge in the timer. SE is held at 0 on the gates' own pins, before the
+# constraints are read, so that the gated registers keep their clock.
+set flat_mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+if {$flat_mode eq "shift"} {
+  set gates [get_cells -hierarchical * -filter "ref_name =~ ICGx*_ASAP7_75t_*"]
+  set test_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  if {[llength $gates] == 0 || [llength $test_pins] != [llength $gates]} {
+    stop "[llength $test_pins] SE pins on [llength $gates] clock gates"
+  }
+  set_case_analysis 0 $test_pins
+  puts "flat: SE held at 0 on [llength $gates] clock gates"
+}
+read_sdc constraints/cdr_top_$flat_mode.sdc
+
+puts "flat: corner $corner, $flat_mode mode, parasitics from $::flat_parasitics"
 if {$::clock_tree_built} {
   puts "flat: clocks propagated through the trees of both levels"
 } else {

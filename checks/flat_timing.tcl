@@ -1,30 +1,36 @@
-# Flat timing across the tile and the top: setup at SS, hold at FF
+# Flat timing across the tile and the top: setup and hold at one corner
 
 source checks/flat_setup.tcl
+source checks/boundary.tcl
 
 set report $::env(FLAT_REPORT)
-set side [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $side]
 set failures 0
 
 # Whole design
-set worst [sta::worst_slack_cmd $side]
-set violators [sta::endpoint_violation_count $side]
-set total [sta::total_negative_slack_cmd $side]
-puts [format "flat: worst %s slack %.1f ps at %s, %d violating endpoints, total %.1f ps" \
-  $check [sta::time_sta_ui $worst] $corner $violators [sta::time_sta_ui $total]]
-if {$worst < 0 || $violators > 0} {
-  incr failures
-  set shown 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
-    if {[incr shown] > 10} break
-    puts [format "flat:   %7.1f ps  %s -> %s" [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+set channel [open $report w]
+close $channel
+foreach {side check} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  set violators [sta::endpoint_violation_count $side]
+  set total [sta::total_negative_slack_cmd $side]
+  puts [format "flat: worst %s slack %.1f ps at %s, %d violating endpoints, total %.1f ps" \
+    $check [sta::time_sta_ui $worst] $corner $violators [sta::time_sta_ui $total]]
+  if {$worst < 0 || $violators > 0} {
+    incr failures
+    set shown 0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+      if {[incr shown] > 10} break
+      puts [format "flat:   %7.1f ps  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
   }
+  report_checks -path_delay $side -group_path_count 20 -format end >> $report
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 }
 
-report_checks -path_delay $side -group_path_count 20 -format end > $report
-report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+# Paths across the tile's boundary, for the comparison with the tile's view
+boundary_groups $::env(FLAT_GROUPS) [tile_endpoints]
+puts "flat: boundary groups in $::env(FLAT_GROUPS)"
 
 # Named paths
 # Every flop is a scan flop, so registers are found as SDFH cells, and paths
@@ -57,6 +63,8 @@ set named [list \
   "group sums to majority (stage 11)" \
     [list -from [registers u_vote_tree.group_sum*] -to [data_pins u_vote_tree.majority*]]]
 
+set side [dict get {SS max TT max FF min} $corner]
+set check [dict get {max setup min hold} $side]
 foreach {name arguments} $named {
   set found [find_timing_paths {*}$arguments -path_delay $side]
   if {[llength $found] == 0} {

@@ -48,6 +48,9 @@ Abstract LEF  ``cdr_top.lef``                           placement and routing. S
                                                         over the whole die
 Liberty       ``cdr_top_SS.lib``, ``cdr_top_TT.lib``    timing the block as a cell, in functional
               and ``cdr_top_FF.lib``                    mode
+Liberty       ``cdr_top_shift_SS.lib``,                 timing the block as a cell, in scan shift
+              ``cdr_top_shift_TT.lib`` and
+              ``cdr_top_shift_FF.lib``
 Netlist       ``cdr_top.v``, ``cdr_tile.v``             flat timing and gate-level simulation
 SPEF          ``cdr_top.spef``, ``cdr_tile.spef``       flat timing, with the tile's SPEF read once
                                                         for each of the sixteen instances by its
@@ -59,16 +62,52 @@ SDC           ``cdr_top_func.sdc``,                     the block's constraints 
 The tile's own views come along, because the top's netlist and SPEF stop at
 the sixteen tile instances.
 
-Each Liberty file is written in an OpenSTA session of its own for its corner,
-from the functional SDC with the ``set_driving_cell`` lines taken out, because
-``write_timing_model`` would otherwise count the driving cell into every input
-arc. The top's view is timed through the tiles' views of the same corner. The
-input setup and hold arcs are scalar, computed with an ideal edge at the pin,
-and the output arcs are tables over load. The Liberty has no ``pg_pin``, so a
-power-aware flow must take VDD and VSS from the LEF. Its ``area`` (47,600 um2)
-is the sum of the cells' areas, not the outline. Because the Liberty carries
-functional mode only, shift timing at the chip must use the netlists and SPEF
-with the shift SDC.
+Each level has a Liberty view for both modes at each of the three corners,
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each of the six
+is written by ``write_timing_model`` in an OpenSTA session of its own, because
+with several corners loaded the fast view got the slow clock-to-output. The
+functional views come from the routed block's SDC and the shift views from
+its shift SDC, both without ``set_driving_cell`` (which ``write_timing_model``
+would count into every arc) and without port delays and loads. The top's view
+is timed through the tile's view of the same mode and corner. The top's
+sign-off reads the functional views, and the shift views are for timing the
+chip in shift.
+
+Every view carries ``voltage_map`` entries for VDD at the corner's voltage
+and VSS at 0 V, ``pg_pin`` groups for VDD (primary power) and VSS (primary
+ground), and ``related_power_pin`` and ``related_ground_pin`` on every signal
+pin. Its ``area`` (47,600 um2 in release 1.0) is the sum of the cells' areas,
+not the outline.
+
+In shift, ``scan_en`` is held at 1, and with it every clock gate's SE. The
+ASAP7 clock gate then passes no rising edge in OpenSTA, so the registers
+behind the gates would lose their clock and every arc through them. The shift
+views are therefore written with SE held at 0 on the gates' own pins, which
+passes the clock as the gate does in shift, and with ``scan_en`` itself freed.
+Every ``scan_in`` and ``scan_en`` pin then has setup and hold arcs and every
+``scan_out`` pin a clock-to-output arc. ``test_mode`` stays held at 1 in the
+top's shift views.
+
+The tile's views are characterized over the slews at its pins.
+``write_timing_model`` gives each arc a single value at one input slew, and
+in release 1.0, with an ideal edge at every pin, the tile's view read the
+decision loop 28.6 ps more optimistic at SS than flat timing did. The tile's
+setup and hold are now tables over the clock slew at ``dsp_clk`` (5 to 80 ps)
+and the data slew at the pin (5 to 400 ps), found with the tile's 5% derates
+in place. Its combinational and clock-to-output arcs are tables over input
+slew and load, each written twice, as a late table that the timer takes for
+setup and an early one that it takes for hold. Both are underated, since the top
+derates a view's arcs as it derates its own cells. The top's views keep the
+arcs of ``write_timing_model`` at a 5 ps edge.
+
+``make checks`` times the top through the tile's views and flat with both
+netlists, and compares the worst setup and hold slack of every path group
+across the tile's edge, in functional mode at SS, TT and FF and in shift at
+SS and FF. Slack through the view may exceed the flat slack by 5 ps at most.
+The comparison is written to ``runs/views_func.rst`` and
+``runs/views_shift.rst``. ``make handoff`` checks every view for both modes
+and all three corners, its pins against the LEF, the arcs of every pin and
+the supply pins, and collects nothing if one of them is missing.
 
 There is exactly one extraction corner on ASAP7, because the platform's
 OpenRCX rules hold one model. The same SPEF is used at SS, TT and FF.
@@ -324,11 +363,10 @@ integrator might assume otherwise.
   The reports hold SE at 0 on the gates instead, which gives the same rising
   arrival, so their shift figures stand for a gate as the netlist has it but
   not as the shift SDC holds it. Sign-off times the gates as constrained.
-* Shift mode in the Liberty views. The views carry functional timing only.
-  Sign-off timed the top in shift through the tiles' views, which were also
-  written from functional constraints. The flat timing check of
-  make-signoff-2 is functional only, at SS and FF, and flat shift timing is
-  found only in the Corner timing record.
+* Shift mode at the chip. The shift views free ``scan_en`` and hold the clock
+  gates' SE at 0, so they time the chains and the gated registers but not the
+  gates as the shift SDC holds them. The top's own sign-off times shift
+  through the tiles' functional views.
 * Clock-tree arcs in the Liberty views. The ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs of ``dsp_clk`` were not compared with the
   measured arrival. At SS they read 241.9 ps (min) and 269.9 ps (max) on the

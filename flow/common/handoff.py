@@ -53,13 +53,72 @@ def clock_periods(path):
             re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text)}
 
 
-def check_lib(path, level, corner):
+def port_lists(text, command):
+    """Ports named by get_ports in every line of one SDC command."""
+    ports = set()
+    for line in re.findall(rf"^\s*{command}\b.*$", text, re.M):
+        for group in re.findall(r"\[get_ports\s+\{?([^}\]]+)\}?\]", line):
+            ports.update(group.split())
+    return ports
+
+
+def mode_expectations(level, mode):
+    """Clock pins, inputs without arcs and inputs without hold arcs, from the mode's constraints."""
+    source = PROJECT / "constraints" / f"{level}_{mode}.sdc"
+    text = source.read_text(errors="replace")
+    clocks = port_lists(text, "create_clock")
+    held = port_lists(text, r"set_case_analysis\s+[01]")
+    # abstract.tcl frees scan_en in the shift views
+    if mode == "shift":
+        held.discard("scan_en")
+    hold_cut = set()
+    for line in re.findall(r"^\s*set_false_path\s+-hold\s+-from\s+\[get_ports[^\]]*\]", text, re.M):
+        hold_cut |= port_lists(line, "set_false_path")
+    return clocks, held, hold_cut
+
+
+def lef_pins(level_folder, level):
+    lef = level_folder / "views" / f"{level}.lef"
+    if not lef.is_file():
+        return None
+    text = lef.read_text(errors="replace")
+    return set(re.findall(r"^\s*PIN\s+(\S+)", text, re.M)) - {"VDD", "VSS"}
+
+
+def liberty_pins(text):
+    """{name: (direction, related power, related ground, [(related pin, timing type)])} of the cell's signal pins."""
+    def block(start):
+        depth, at = 1, start
+        while depth and at < len(text):
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            at += 1
+        return text[start:at]
+
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text, re.M):
+        body = block(match.end())
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)", body, re.M)
+        power = re.search(r"^\s*related_power_pin\s*:\s*\"?(\w+)", body, re.M)
+        ground = re.search(r"^\s*related_ground_pin\s*:\s*\"?(\w+)", body, re.M)
+        arcs = []
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            group = body[timing.end():timing.end() + len(block(match.end() + timing.end()))]
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+            arcs.append((related.group(1) if related else "", kind.group(1) if kind else "combinational"))
+        pins[match.group(1)] = (direction.group(1) if direction else None, power and power.group(1),
+                                ground and ground.group(1), arcs)
+    return pins
+
+
+def check_lib(path, level, corner, mode, pins_expected):
     text = path.read_text(errors="replace")
+    name = f"{level}_{corner}" if mode == "func" else f"{level}_{mode}_{corner}"
     library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)', text, re.M)
     if not library:
         return "no library group"
-    if library.group(1) != f"{level}_{corner}":
-        return f"library {library.group(1)}, expected {level}_{corner}"
+    if library.group(1) != name:
+        return f"library {library.group(1)}, expected {name}"
     cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)', text, re.M)
     if cells != [level]:
         return f"cells {' '.join(cells) or 'none'}, expected {level} alone"
@@ -73,16 +132,69 @@ def check_lib(path, level, corner):
         return (f"characterized at {voltage.group(1)} V, {temperature.group(1)} C, "
                 f"which is not {corner} ({expected_voltage} V, {expected_temperature:g} C)")
 
+    # Supplies
+    maps = {net: float(value) for net, value in
+            re.findall(r"^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-\d.]+)\s*\)", text, re.M)}
+    if maps.get("VDD") is None or abs(maps["VDD"] - expected_voltage) > 1e-3 or maps.get("VSS") != 0:
+        return f"voltage_map {maps or 'missing'}, expected VDD at {expected_voltage} V and VSS at 0"
+    pg_pins = dict(re.findall(r"pg_pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^}]*?pg_type\s*:\s*(\w+)", text))
+    if pg_pins != {"VDD": "primary_power", "VSS": "primary_ground"}:
+        return f"pg_pin groups {pg_pins or 'none'}, expected VDD primary_power and VSS primary_ground"
+
+    # Pins and arcs
+    pins = liberty_pins(text)
+    if pins_expected is None:
+        return "the LEF is missing, so the pins cannot be checked"
+    if set(pins) != pins_expected:
+        missing = sorted(pins_expected - set(pins))[:5]
+        extra = sorted(set(pins) - pins_expected)[:5]
+        return f"pins differ from the LEF's (missing {missing}, extra {extra})"
+    expected_clocks, held, hold_cut = mode_expectations(level, mode)
+    clocks = {pin for pin, (_, _, _, arcs) in pins.items()
+              if any(kind.endswith("clock_tree_path") for _, kind in arcs)}
+    if clocks != expected_clocks:
+        return f"clock pins {sorted(clocks)}, expected {sorted(expected_clocks)}"
+    for pin, (direction, power, ground, arcs) in sorted(pins.items()):
+        if (power, ground) != ("VDD", "VSS"):
+            return f"pin {pin} has related_power_pin {power} and related_ground_pin {ground}"
+        kinds = {kind for _, kind in arcs}
+        if pin in clocks or pin in held:
+            continue
+        needed = {"setup_rising"} if pin in hold_cut else {"setup_rising", "hold_rising"}
+        if direction == "input" and not needed <= kinds:
+            return f"input {pin} lacks {' and '.join(sorted(needed - kinds))} arcs (found {sorted(kinds) or 'none'})"
+        if direction == "output" and not kinds & {"rising_edge", "combinational"}:
+            return f"output {pin} has no arc"
+        if direction == "output" and pin.startswith("scan_out") and "rising_edge" not in kinds:
+            return f"scan output {pin} has no clock-to-output arc"
+
+    # The tile's checks are tables over the clock and data slews at its pins
+    if level == "cdr_tile":
+        scalar = re.search(r"(rise|fall)_constraint\s*\(\s*scalar\s*\)", text)
+        if scalar or "lu_table_template(check_slews)" not in text:
+            return "setup and hold are not tables over the pins' slews"
+
     # write_timing_model counts a driving cell into every input arc
     constraints = path.with_suffix(".sdc")
     if not constraints.is_file():
         return f"{constraints.name}, the constraints it was written from, is missing"
-    if re.search(r"^\s*set_driving_cell\b", constraints.read_text(errors="replace"), re.M):
+    constraint_text = constraints.read_text(errors="replace")
+    if re.search(r"^\s*set_driving_cell\b", constraint_text, re.M):
         return f"written from {constraints.name}, which sets a driving cell"
-    func = PROJECT / "constraints" / f"{level}_func.sdc"
+    source = PROJECT / "constraints" / f"{level}_{mode}.sdc"
     periods = clock_periods(constraints)
-    if not periods or periods != clock_periods(func):
-        return f"written from {constraints.name}, whose clocks are not those of {func.name}"
+    if not periods or periods != clock_periods(source):
+        return f"written from {constraints.name}, whose clocks are not those of {source.name}"
+
+    # Shift views hold the clock gates' SE at 0 and leave scan_en free
+    if mode == "shift":
+        cases = re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_(pins|ports)\s+\{?([^}\]]+)\}?\]",
+                           constraint_text, re.M)
+        gates = [value for value, kind, name in cases if kind == "pins" and name.endswith("/SE")]
+        if not gates or set(gates) != {"0"}:
+            return f"{constraints.name} does not hold every clock gate's SE at 0 ({len(gates)} SE cases)"
+        if any(kind == "ports" and name == "scan_en" for _, kind, name in cases):
+            return f"{constraints.name} holds scan_en"
     return None
 
 
@@ -157,10 +269,14 @@ def level_views(level, folder, rcx_note):
         check_gds, same_as(results / "6_final.gds", stale))
     add("lef", "-", f"{level}.lef", f"flow/common/abstract.tcl ({target})",
         "written in the SS session", check_lef)
-    for corner, (voltage, temperature) in CORNERS.items():
-        add("lib", corner, f"{level}_{corner}.lib", f"flow/common/abstract.tcl ({target})",
-            f"{voltage:.2f} V, {temperature:g} C; func constraints without set_driving_cell",
-            lambda path, level, corner=corner: check_lib(path, level, corner))
+    pins = lef_pins(folder, level)
+    for mode in MODES:
+        for corner, (voltage, temperature) in CORNERS.items():
+            name = f"{level}_{corner}" if mode == "func" else f"{level}_{mode}_{corner}"
+            add("lib", f"{corner} {mode}", f"{name}.lib",
+                f"flow/common/abstract.tcl and view_tables.py ({target})",
+                f"{voltage:.2f} V, {temperature:g} C; {mode} constraints without set_driving_cell",
+                lambda path, level, corner=corner, mode=mode: check_lib(path, level, corner, mode, pins))
     add("netlist", "-", f"{level}.v", f"ORFS final_report.tcl ({final}), {copied}", "",
         check_netlist, same_as(results / "6_final.v", stale))
     add("spef", "single", f"{level}.spef", f"ORFS final_report.tcl ({final}), {copied}",

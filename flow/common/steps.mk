@@ -38,15 +38,34 @@ do-constraints:
 do-report:
 	$(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/report_place.tcl 2>&1 | tee $(LOG_DIR)/3_7_report.log
 
-# Views of the block from ABSTRACT_SOURCE (3_place or 6_final) into ABSTRACT_DIR.
-# The routed block's views also carry its netlist, parasitics, GDS and constraints.
+# Views of the block from ABSTRACT_SOURCE (3_place or 6_final) into ABSTRACT_DIR,
+# one session a mode and corner. The routed tile's views are characterized over
+# input slews. The routed block's views also carry its netlist, parasitics, GDS
+# and constraints.
+ABSTRACT_MODES ?= $(if $(filter 6_final,$(ABSTRACT_SOURCE)),func shift,func)
+ABSTRACT_CHARACTERIZE ?= $(if $(and $(filter 6_final,$(ABSTRACT_SOURCE)),$(filter cdr_tile,$(DESIGN_NAME))),1,0)
+abstract_libs_SS = $(WC_NLDM_LIB_FILES)
+abstract_libs_TT = $(TC_NLDM_LIB_FILES)
+abstract_libs_FF = $(BC_NLDM_LIB_FILES)
+abstract_view = $(DESIGN_NAME)_$(if $(filter func,$(1)),,$(1)_)$(2)
+
+# Liberty of one mode and corner, then its tables, supplies and slew axes
+define abstract_session
+	ABSTRACT_MODE=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_CHARACTERIZE=$(ABSTRACT_CHARACTERIZE) \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/abstract.tcl \
+	  2>&1 | tee $(LOG_DIR)/$(ABSTRACT_SOURCE)_abstract_$(1)_$(2).log
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/view_tables.py \
+	  --model $(ABSTRACT_DIR)/model/$(call abstract_view,$(1),$(2)).lib \
+	  $(if $(filter 1,$(ABSTRACT_CHARACTERIZE)),--tables $(ABSTRACT_DIR)/model/$(call abstract_view,$(1),$(2)).tables) \
+	  --kit-lib $(firstword $(filter %_INVBUF_LVT_$(2)_nldm_220122.lib.gz,$(abstract_libs_$(2)))) \
+	  --out $(ABSTRACT_DIR)/$(call abstract_view,$(1),$(2)).lib
+
+endef
+
 do-abstract:
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
-	for corner in SS TT FF; do \
-	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/abstract.tcl \
-	    2>&1 | tee $(LOG_DIR)/$(ABSTRACT_SOURCE)_abstract_$$corner.log || exit 1; \
-	done
+	$(foreach mode,$(ABSTRACT_MODES),$(foreach corner,SS TT FF,$(call abstract_session,$(mode),$(corner))))
 ifeq ($(ABSTRACT_SOURCE),6_final)
 	cp $(RESULTS_DIR)/6_final.v $(ABSTRACT_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(ABSTRACT_DIR)/$(DESIGN_NAME).spef
