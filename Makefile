@@ -109,7 +109,7 @@ $$(STAMPS_$(1))/report.done: $$(STAMPS_$(1))/report.key
 $$(STAMPS_$(1))/abstract.key: $$(STAMPS_$(1))/place.done FORCE
 	@test -f $$(DIR_$(1))/abstract/$(1)_SS.lib || rm -f $$(STAMPS_$(1))/abstract.done
 	@$$(call orfs,$(1)) key-abstract KEY=$$@ \
-	  KEY_INPUTS="$$(RESULTS_$(1))/3_place.odb $(CURDIR)/flow/common/abstract.tcl"
+	  KEY_INPUTS="$$(RESULTS_$(1))/3_place.odb $(CURDIR)/flow/common/abstract.tcl $(CURDIR)/flow/common/view_tables.py $(CURDIR)/flow/common/steps.mk"
 
 $$(STAMPS_$(1))/abstract.done: $$(STAMPS_$(1))/abstract.key
 	$$(call orfs,$(1)) do-abstract ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$$(DIR_$(1))/abstract
@@ -153,7 +153,7 @@ $$(STAMPS_$(1))/route.done: $$(STAMPS_$(1))/route.key
 $$(STAMPS_$(1))/eco.key: $$(STAMPS_$(1))/route.done FORCE
 	@test -f $$(RESULTS_$(1))/5_route.odb || rm -f $$(STAMPS_$(1))/eco.done
 	@$$(call orfs_late,$(1)) key-eco KEY=$$@ \
-	  KEY_INPUTS="$$(RESULTS_$(1))/5_2_droute.odb $$(RESULTS_$(1))/5_1_grt.sdc $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_side.tcl"
+	  KEY_INPUTS="$$(RESULTS_$(1))/5_2_droute.odb $$(RESULTS_$(1))/5_1_grt.sdc $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_side.tcl $(CURDIR)/checks/router_markers.py"
 
 $$(STAMPS_$(1))/eco.done: $$(STAMPS_$(1))/eco.key
 	rm -f $$(RESULTS_$(1))/5_2_route.odb $$(RESULTS_$(1))/5_2_eco* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route.* $$(RESULTS_$(1))/6_*
@@ -177,7 +177,7 @@ $$(STAMPS_$(1))/final.done: $$(STAMPS_$(1))/final.key
 $$(STAMPS_$(1))/views.key: $$(STAMPS_$(1))/final.done FORCE
 	@test -f $$(DIR_$(1))/views/$(1)_SS.lib || rm -f $$(STAMPS_$(1))/views.done
 	@$$(call orfs,$(1)) key-abstract KEY=$$@ \
-	  KEY_INPUTS="$$(RESULTS_$(1))/6_final.odb $$(RESULTS_$(1))/6_final.spef $$(RESULTS_$(1))/6_final.gds $(CURDIR)/flow/common/abstract.tcl"
+	  KEY_INPUTS="$$(addprefix $$(RESULTS_$(1))/6_final.,odb spef gds sdc v) $(CURDIR)/flow/common/abstract.tcl $(CURDIR)/flow/common/view_tables.py $(CURDIR)/flow/common/steps.mk $$(wildcard $(CURDIR)/constraints/$(1)_*.sdc) $$(VIEW_INPUTS_$(1))"
 
 $$(STAMPS_$(1))/views.done: $$(STAMPS_$(1))/views.key
 	$$(call orfs,$(1)) do-abstract ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$$(DIR_$(1))/views
@@ -201,6 +201,9 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block),$(patsubst cdr_%,%,
 # passes the placed tile's abstract instead.
 TILE_VIEWS ?= $(DIR_cdr_tile)/views
 $(STAMPS_cdr_top)/synth.key: $(if $(filter %/abstract,$(TILE_VIEWS)),$(STAMPS_cdr_tile)/abstract.done,$(STAMPS_cdr_tile)/views.done)
+
+# The top's views are timed through the tile's views of each mode and corner
+VIEW_INPUTS_cdr_top = $(wildcard $(TILE_VIEWS)/cdr_tile_*.lib)
 
 # Trial synthesis of the tile, one folder per class count
 TRIAL_CLASSES = 4 8 12
@@ -240,3 +243,4 @@ FORCE:
 include checks/checks.mk
 include flow/handoff.mk
 include checks/reports.mk
+include flow/metal_eco.mk
