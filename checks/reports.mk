@@ -20,3 +20,14 @@ corner-reports:
 	FLOW_HOME=$(FLOW_HOME) CORNER_REPORTS=$(CORNER_REPORTS) CORNER_RUN=$(RUN) CORNER_TABLE=$(CORNER_TABLE) \
 	  ./checks/corner_timing.sh $(REPORT_TILE_DB) $(REPORT_TOP_DB) $(REPORT_TILE_SPEF) $(REPORT_TOP_SPEF) \
 	  $(REPORT_TILE_VIEWS)
+
+# Pictures of the routed levels with the spare clusters highlighted
+SPARE_PICTURES ?= runs
+
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p $(SPARE_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REPORT_TILE_DB) PICTURE=$(abspath $(SPARE_PICTURES))/cdr_tile_spares.png \
+	  openroad -no_splash -exit -threads 1 flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REPORT_TOP_DB) PICTURE=$(abspath $(SPARE_PICTURES))/cdr_top_spares.png \
+	  openroad -no_splash -exit -threads 1 flow/common/spare_picture.tcl

@@ -39,7 +39,7 @@ if {$fault eq "dont_use"} {
   set members [lmap inst [$block getInsts] {
     if {[string match spare_${index}_* [$inst getName]]} {set inst} else continue
   }]
-  set net [$block findNet spare_${index}_tie]
+  set net [$block findNet spare_${index}_tie_low]
   if {$net ne "NULL"} {
     $net setDoNotTouch 0
   }

@@ -199,7 +199,9 @@ foreach centre $centres {
   lassign $centre x y
   set prefix spare_$cluster
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1$flavour] ${prefix}_tie]
-  set net [odb::dbNet_create $block ${prefix}_tie]
+  # A net named as its driver makes the SPEF's internal nodes read as that
+  # cell's pins, which leaves the net without parasitics
+  set net [odb::dbNet_create $block ${prefix}_tie_low]
   [$tie findITerm L] connect $net
   set members {}
   foreach {kind cell count} $contents {
