@@ -98,6 +98,70 @@ def without(lines, nets, path):
     path.write_text("\n".join(line for number, line in enumerate(lines) if number not in drop) + "\n")
 
 
+def joined_net(name, top_net, pins, tile_ports, delimiter, divider):
+    """D_NET lines of one net across the tile's edge, from the top's part (if any) and the tiles' parts."""
+    ids = {}
+
+    def node_name(key):
+        if key not in ids:
+            ids[key] = f"{name}{delimiter}{len(ids) + 1}"
+        return ids[key]
+
+    conns = []
+    caps = {}
+    resistors = []
+    junctions = {f"{instance}{delimiter}{pin}" for instance, pin in pins}
+    parts = []
+    if top_net is not None:
+        top_pins = {node for _, node, _ in top_net.conns}
+        plain = {unescape(node) for node in junctions}
+
+        def top_node(node):
+            if unescape(node) in plain:
+                return node_name(("junction", unescape(node)))
+            return node if node in top_pins else node_name(("top", node))
+
+        conns += [(kind, node, rest) for kind, node, rest in top_net.conns if unescape(node) not in plain]
+        parts.append((top_net, top_node))
+    for instance, pin in pins:
+        tile_net, port_node = tile_ports[pin]
+        tile_pins = {node for kind, node, _ in tile_net.conns if kind == "*I"}
+
+        def tile_node(node, instance=instance, pin=pin, port_node=port_node, tile_pins=tile_pins):
+            if node == port_node:
+                return node_name(("junction", unescape(f"{instance}{delimiter}{pin}")))
+            if node in tile_pins:
+                return f"{instance}{divider}{node}"
+            return node_name((instance, node))
+
+        for kind, node, rest in tile_net.conns:
+            if kind == "*I":
+                conns.append(("*I", tile_node(node), rest))
+            elif node != port_node:
+                sys.exit(f"flat_spef: the tile's net {tile_net.name} reaches two ports, {port_node} and {node}")
+        parts.append((tile_net, tile_node))
+
+    # Coupling is kept as capacitance to ground on this net's own node
+    for net, rename in parts:
+        own = {node for _, node, _ in net.conns}
+        for first, second, value in net.caps:
+            local = first
+            if second is not None and first not in own and not first.startswith(net.name + delimiter):
+                local = second
+            key = rename(local)
+            caps[key] = caps.get(key, 0.0) + value
+        for first, second, value in net.resistors:
+            resistors.append((rename(first), rename(second), value))
+
+    lines = [f"*D_NET {name} {sum(caps.values()):.6g}", "*CONN"]
+    lines += [f"{kind} {node} {rest}" for kind, node, rest in conns]
+    lines.append("*CAP")
+    lines += [f"{index} {node} {value:.6g}" for index, (node, value) in enumerate(caps.items(), 1)]
+    lines.append("*RES")
+    lines += [f"{index} {first} {second} {value:.6g}" for index, (first, second, value) in enumerate(resistors, 1)]
+    return lines + ["*END", ""]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, type=Path)
@@ -136,78 +200,19 @@ def main():
     if set(spelling) != instances:
         sys.exit(f"flat_spef: no net of the top's SPEF reaches {sorted(instances - set(spelling))[:3]}")
 
-    # Each joined net: the top's part and one tile part for every tile pin on it
+    # Each joined net: the top's part and one tile part for every tile pin on
+    # it. A tile pin that the top leaves open keeps the tile's part alone,
+    # under the instance's own net name.
+    pieces = [(name, top_net, pins) for name, (top_net, pins) in joined.items()]
+    reached = {(unescape(instance), pin) for _, _, pins in pieces for instance, pin in pins}
+    for instance in sorted(spelling.values()):
+        for pin, (tile_net, _) in sorted(tile_ports.items()):
+            if (unescape(instance), pin) not in reached:
+                pieces.append((f"{instance}{divider}{tile_net.name}", None, [(instance, pin)]))
     out = []
-    used_tile_nets = set()
-    for name, (top_net, pins) in joined.items():
-        ids = {}
-
-        def node_name(key):
-            if key not in ids:
-                ids[key] = f"{name}{delimiter}{len(ids) + 1}"
-            return ids[key]
-
-        conns = []
-        caps = {}
-        resistors = []
-        top_pins = {node for _, node, _ in top_net.conns}
-        junctions = {f"{instance}{delimiter}{pin}" for instance, pin in pins}
-        junction_of = {unescape(node): node for node in junctions}
-
-        def top_node(node):
-            if node in junctions or unescape(node) in junction_of:
-                return node_name(("junction", unescape(node)))
-            return node if node in top_pins else node_name(("top", node))
-
-        for kind, node, rest in top_net.conns:
-            if node not in junctions:
-                conns.append((kind, node, rest))
-        parts = [(top_net, top_node)]
-        for instance, pin in pins:
-            tile_net, port_node = tile_ports[pin]
-            used_tile_nets.add(id(tile_net))
-            tile_pins = {node for kind, node, _ in tile_net.conns if kind == "*I"}
-
-            def tile_node(node, instance=instance, pin=pin, port_node=port_node, tile_pins=tile_pins):
-                if node == port_node:
-                    return node_name(("junction", unescape(f"{instance}{delimiter}{pin}")))
-                if node in tile_pins:
-                    return f"{instance}{divider}{node}"
-                return node_name((instance, node))
-
-            for kind, node, rest in tile_net.conns:
-                if kind == "*I":
-                    conns.append(("*I", tile_node(node), rest))
-                elif node != port_node:
-                    sys.exit(f"flat_spef: the tile's net {tile_net.name} reaches two ports, {port_node} and {node}")
-            parts.append((tile_net, tile_node))
-
-        # Coupling is kept as capacitance to ground on this net's own node
-        for net, rename in parts:
-            own = {node for _, node, _ in net.conns}
-            for first, second, value in net.caps:
-                local = first
-                if second is not None and first not in own and not first.startswith(net.name + delimiter):
-                    local = second
-                key = rename(local)
-                caps[key] = caps.get(key, 0.0) + value
-            for first, second, value in net.resistors:
-                resistors.append((rename(first), rename(second), value))
-
-        total = sum(caps.values())
-        out.append(f"*D_NET {name} {total:.6g}")
-        out.append("*CONN")
-        out += [f"{kind} {node} {rest}" for kind, node, rest in conns]
-        out.append("*CAP")
-        out += [f"{index} {node} {value:.6g}" for index, (node, value) in enumerate(caps.items(), 1)]
-        out.append("*RES")
-        out += [f"{index} {first} {second} {value:.6g}" for index, (first, second, value) in enumerate(resistors, 1)]
-        out.append("*END")
-        out.append("")
-
-    unused = sorted(net.name for port, (net, _) in tile_ports.items() if id(net) not in used_tile_nets)
-    if unused:
-        sys.exit(f"flat_spef: tile nets at ports that no top net reaches: {unused[:5]}")
+    for name, top_net, pins in pieces:
+        out += joined_net(name, top_net, pins, tile_ports, delimiter, divider)
+    open_pins = len(pieces) - len(joined)
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     without(top_lines, [net for net, _ in joined.values()], arguments.out / "top_inner.spef")
@@ -215,8 +220,9 @@ def main():
     header = [line for line in top_lines[:top_nets[0].start]
               if not re.match(r"\s*\*\d+\s", line) and not line.strip().startswith("*NAME_MAP")]
     (arguments.out / "boundary.spef").write_text("\n".join(header + out) + "\n")
-    print(f"flat_spef: {len(joined)} nets joined across {len(instances)} tile instances, "
-          f"{len(top_nets) - len(joined)} left in the top, {len(tile_nets) - len(tile_ports)} in the tile")
+    print(f"flat_spef: {len(joined)} nets joined across {len(instances)} tile instances, {open_pins} tile pins "
+          f"open at the top, {len(top_nets) - len(joined)} nets left in the top, "
+          f"{len(tile_nets) - len(tile_ports)} in the tile")
 
 
 if __name__ == "__main__":
