@@ -332,6 +332,36 @@ Static drop, inside a tile (limit 0.6%)  0.16%  0.14%  make-signoff-2
 The power of the top with its sixteen tiles was 61.0 mW in the workload run at
 TT (make-signoff-2).
 
+Spare cells and metal ECOs
+==========================
+
+Both levels carry spare clusters for fixes on the metal and via layers
+alone. A cluster holds two each of INVx2, NAND2x1 and NOR2x1, one each of
+AOI22x1, OAI22x1, XOR2x1 and BUFx4, two SDFHx1 and one ICGx2, all LVT, and
+a TIELOx1 that ties every input, with the outputs open and the flops'
+clocks tied. Cells are named ``spare_N_KIND_M``. The tile has 14 clusters on
+a grid of about 20 um, and the top 24 along its south strip and in its west
+column, so that no cell of either level is more than 25 um from one, except
+the top's port buffers in the north band. The logic gates and the tie are
+``dont_touch``. The flops and the clock gate are fixed but not
+``dont_touch``, because a ``dont_touch`` flop stops the tree builder. No
+spare is on a scan chain.
+
+Each level has an 8-bit metal revision field, read at tile register
+``revision`` (0x27) and in the top's ``config`` bits 23:16. Each bit comes
+from a TIELOx1 of the RTL, with a TIEHIx1 (``spare_revision_high_N``) on the
+next site, so an ECO flips a bit by moving one short wire. Both fields read
+0 in release 1.1, and an ECO should set the next value.
+
+``make metal-eco-tile ECO=NAME`` (or ``metal-eco-top``) applies a connection
+list from ``eco/NAME`` to a copy of the routed level, routes only the changed
+nets on M2 to M5 with every other net held as it is, and writes the GDS
+again. The RTL change that the ECO implements goes in the same folder as a
+patch. Sign-off judges the result through ``signoff/cdr_tile_eco.toml`` or
+``signoff/cdr_top_eco.toml``, whose ``[frozen]`` table keeps placement,
+layers, clock tree, pins and outline, and whose ``equiv`` check compares the
+layout with the patched RTL.
+
 What was not checked
 ====================
 

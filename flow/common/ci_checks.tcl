@@ -32,7 +32,26 @@ result [expr {[string trim $warnings] eq ""}] "$::env(SDC_FILE) reads cleanly" $
 utl::redirectStringBegin
 check_setup -verbose
 set setup [utl::redirectStringEnd]
-result [expr {[string trim $setup] eq ""}] "check_setup is clean" [string range $setup 0 3000]
+
+# The spare flops' clocks are tied low, so their clock pins are listed as
+# unclocked. They are taken out by name and counted, and anything else stays.
+set spare_pins 0
+set kept {}
+set listed 0
+foreach line [split $setup "\n"] {
+  if {[regexp {^Warning: There (are|is) (\d+) unclocked register/latch pins?\.} $line -> - listed]} continue
+  if {[regexp {^\s*spare_\d+_flop_\d+/CLK\s*$} $line]} {
+    incr spare_pins
+    continue
+  }
+  lappend kept $line
+}
+set rest [string trim [join $kept "\n"]]
+if {$listed != $spare_pins} {
+  set rest "$listed unclocked register pins, $spare_pins of them spare flops\n$rest"
+}
+puts "     $spare_pins spare flop clock pins tied low"
+result [expr {$rest eq ""}] "check_setup is clean" [string range $rest 0 3000]
 
 utl::redirectStringBegin
 report_checks -unconstrained -format end -path_delay max
