@@ -25,7 +25,11 @@ netlist prints them, and ``#`` starts a comment::
 
 ``connect`` creates a net that does not exist yet. Clock and supply nets
 cannot be changed, and a pin must be disconnected before it is connected
-again.
+again. Take the net names from the level's synthesised netlist, because
+synthesis may name a net after either of its ends: the tile's revision bit 0
+is ``regs.metal_revision.value[0]``, the top's is ``u_reg_bridge.revision[0]``.
+The stage stops when a changed net keeps loads without exactly one driver,
+which is what a misspelt net name leaves behind.
 
 Running one
 -----------

@@ -27,7 +27,7 @@ gds = "$build/eco/$eco/cdr_top/results/6_final.gds"
 start = "$build/cdr_top/results/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["u_reg_bridge.u_metal_revision.value[0]"]
+except = ["u_reg_bridge.revision[0]"]
 reason = "revision_1 moves the net of revision bit 0 (config bit 16) from its TIELO to the TIEHI spare_revision_high_0 beside it, and the net is routed again"
 
 [[mode]]

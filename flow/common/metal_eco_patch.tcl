@@ -111,6 +111,33 @@ if {![llength $changed]} {
   error "metal ECO: the change list changes no net"
 }
 
+# Drivers of the changed nets
+# A net that keeps a load must keep exactly one driver. connect creates any
+# net that it does not find, so a misspelt net name would otherwise leave the
+# old net's loads floating and still route.
+foreach name $changed {
+  set net [$block findNet $name]
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+      lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend drivers [$bterm getName]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads && [llength $drivers] != 1} {
+    error "metal ECO: net $name has $loads loads and [llength $drivers] drivers ([join $drivers {, }]) after the change list"
+  }
+}
+
 # Old wiring of the changed nets
 # A net left without pins is removed, so that the netlist holds no dangling net.
 set routed {}
