@@ -184,20 +184,27 @@ if {[llength $gate_test_pins] > 0} {
 # Registers without a clock
 # A register with no clock arrival is missing from every path report, so any
 # such register stops the run.
+# Spare flops have their clocks tied low and are counted apart.
 set registers [all_registers -clock_pins]
 set unclocked {}
+set spares 0
 foreach pin $registers {
+  if {[regexp {(^|/)spare_\d+_flop_\d+/CLK$} [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   if {[get_property $pin arrival_max_rise] in {INF -INF ""}} {
     lappend unclocked [get_full_name $pin]
   }
 }
-note [format "%-12s %d (%d with no clock arrival)" registers [llength $registers] [llength $unclocked]]
+set registers [expr {[llength $registers] - $spares}]
+note [format "%-12s %d (%d with no clock arrival), %d spare flops apart" registers $registers [llength $unclocked] $spares]
 note ""
 if {[llength $unclocked] > 0} {
   foreach pin [lrange [lsort $unclocked] 0 9] {
     note "no clock at $pin"
   }
-  fail "[llength $unclocked] of [llength $registers] registers have no clock arrival in $mode mode, such as [lindex [lsort $unclocked] 0]"
+  fail "[llength $unclocked] of $registers registers have no clock arrival in $mode mode, such as [lindex [lsort $unclocked] 0]"
 }
 if {[llength $gate_test_pins] > 0} {
   note "Shift holds the clock gates' SE at 1 through scan_en. With SE at 1 the timer"

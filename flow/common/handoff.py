@@ -111,7 +111,18 @@ def liberty_pins(text):
     return pins
 
 
-def check_lib(path, level, corner, mode, pins_expected):
+def unused_inputs(netlist, pins):
+    """Port bits that the routed netlist connects to no cell pin; the RTL leaves them unread."""
+    if pins is None or not netlist.is_file():
+        return frozenset()
+    text = netlist.read_text()
+    used = set()
+    for name in re.findall(r"\.\w+\s*\(\s*\\?([^\s()]+)\s*\)", text):
+        used.add(name)
+    return frozenset(pin for pin in pins if pin not in used)
+
+
+def check_lib(path, level, corner, mode, pins_expected, unused=frozenset()):
     text = path.read_text(errors="replace")
     name = f"{level}_{corner}" if mode == "func" else f"{level}_{mode}_{corner}"
     library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)', text, re.M)
@@ -161,6 +172,8 @@ def check_lib(path, level, corner, mode, pins_expected):
         if pin in clocks or pin in held:
             continue
         needed = {"setup_rising"} if pin in hold_cut else {"setup_rising", "hold_rising"}
+        if direction == "input" and not kinds and pin in unused:
+            continue
         if direction == "input" and not needed <= kinds:
             return f"input {pin} lacks {' and '.join(sorted(needed - kinds))} arcs (found {sorted(kinds) or 'none'})"
         if direction == "output" and not kinds & {"rising_edge", "combinational"}:
@@ -270,13 +283,14 @@ def level_views(level, folder, rcx_note):
     add("lef", "-", f"{level}.lef", f"flow/common/abstract.tcl ({target})",
         "written in the SS session", check_lef)
     pins = lef_pins(folder, level)
+    unused = unused_inputs(results / "6_final.v", pins)
     for mode in MODES:
         for corner, (voltage, temperature) in CORNERS.items():
             name = f"{level}_{corner}" if mode == "func" else f"{level}_{mode}_{corner}"
             add("lib", f"{corner} {mode}", f"{name}.lib",
                 f"flow/common/abstract.tcl and view_tables.py ({target})",
                 f"{voltage:.2f} V, {temperature:g} C; {mode} constraints without set_driving_cell",
-                lambda path, level, corner=corner, mode=mode: check_lib(path, level, corner, mode, pins))
+                lambda path, level, corner=corner, mode=mode: check_lib(path, level, corner, mode, pins, unused))
     add("netlist", "-", f"{level}.v", f"ORFS final_report.tcl ({final}), {copied}", "",
         check_netlist, same_as(results / "6_final.v", stale))
     add("spef", "single", f"{level}.spef", f"ORFS final_report.tcl ({final}), {copied}",

@@ -15,15 +15,17 @@ if {$spares == 0} {
   exit 1
 }
 
-# Signal wiring would hide the clusters, so only the grid and clock wiring
-# stay, with the spares highlighted over the cells
+# Signal and supply wiring would hide the clusters, so only the clock wiring
+# stays, with the spares highlighted over the cells
 set die [$block getDieArea]
-set ::picture_width [expr {[$die dx] > [$die dy] ? 1600 : 300}]
+set ::picture_width [expr {[$die dx] > [$die dy] ? 1200 : 200}]
 set ::picture $::env(PICTURE)
 gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible false
   gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   select -type Inst -name "spare_*" -highlight 1
   save_image -width $::picture_width $::picture
 } false
