@@ -185,7 +185,7 @@ on release 1.0 itself.
        ``spare_*``. Only the logic gates are ``dont_touch``; the flops and the
        clock gate are fixed but free.
      - Both levels built to GDS with spares by ``make signoff``, and the
-       scan flush of every chain in ``make checks``.
+       scan flush of every chain in ``make checks`` (make-signoff-3).
    * - R2
      - A bound of "within 5 ps of flat, or slower" hides hold misses: a view
        12 ps slow on ``adc_sample`` reads positive hold at the top while
@@ -194,8 +194,9 @@ on release 1.0 itself.
      - The slack through the view may exceed the flat slack by at most 5
        ps, for setup and hold alike, on every boundary path at SS, TT and
        FF.
-     - The view-against-flat table of the flat timing check, seen to fail
-       on a view with a shifted arc.
+     - The view-against-flat table of the flat timing check
+       (make-signoff-3, runs/views_func.rst and runs/views_shift.rst), seen
+       to fail on a view with a shifted arc (runs/views.rst).
    * - R3
      - A plain reroute on the routed database moves neighbours and the top's
        M6 and M7 clock trunk, and a check of instance places alone passes it.
@@ -205,7 +206,8 @@ on release 1.0 itself.
        ``frozen`` and ``equiv`` judge the result; the project writes no check
        of its own.
      - The trial metal-only ECO (revision bit 0 of each level) judged by
-       sign-off's ``frozen``, ``equiv``, routing, DRC, LVS and timing.
+       sign-off's ``frozen``, ``equiv``, routing, DRC, LVS and timing on
+       make-signoff-3's databases (runs/metal_eco.rst).
    * - R4
      - Shift views lose the gated registers: with SE at 1 the timer passes
        no edge through the ASAP7 clock gate, so the counters' and
@@ -216,8 +218,9 @@ on release 1.0 itself.
        pin is checked for arcs. The top's sign-off names the functional
        views; the shift views are for the integrator, with flat shift timing
        at SS and FF in the project's checks.
-     - The hand-off check of the views' modes, pins, arcs and supply pins,
-       and flat shift timing in ``make checks``.
+     - The hand-off check of the views' modes, pins, arcs and supply pins
+       (``make handoff`` in make-signoff-3, seen to fail with
+       ``make handoff-bad``), and flat shift timing in ``make checks``.
    * - R5
      - ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
        and ``ICGx1`` match the flow's don't-use patterns, and an ``ICGx1``
@@ -226,15 +229,16 @@ on release 1.0 itself.
      - Clusters use allowed LVT cells: ``INVx2``, ``NAND2x1``, ``NOR2x1``,
        ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4``, ``SDFHx1``,
        ``ICGx2``.
-     - The spare census of the floorplan summary, seen to fail on a cluster
-       with a don't-use cell and on a grid with a gap.
+     - The spare census of the floorplan summary (make-signoff-3), seen to
+       fail on a cluster with a don't-use cell and on a grid with a gap
+       (runs/spares.rst).
    * - F1
      - The README named a release by a tag that a clone of the repository
        does not hold.
      - low
      - Releases are named by commit in the release list, with what changed
        and the run that signed each off.
-     - The release list.
+     - The release list (doc/releases.rst).
    * - F2
      - The README said the router's own rule check reported markers "that
        sign-off does not judge". Sign-off's routing check runs the same
@@ -244,8 +248,8 @@ on release 1.0 itself.
      - Every marker is classified by rule and place, and the routed ECO
        stage reroutes the nets of every real marker between two nets until
        none is left.
-     - The marker classification in the ECO report of each level, from the
-       release run.
+     - The marker classification in the ECO report of each level, from
+       make-signoff-3 (runs/router_markers.rst and the closure record).
    * - F3
      - The scan-chain order at the top was left untried as the fix at the
        cause for the FF hold links that the ECO buffers.
@@ -253,4 +257,4 @@ on release 1.0 itself.
      - Not tried in release 1.1, because the spares are created after the
        stitch and leave the chains as they were. The hold buffers stay.
      - The ECO report's hold buffer count of both releases in the closure
-       record.
+       record (7 in make-signoff-2, 6 in make-signoff-3).

@@ -633,8 +633,11 @@ scratch session from the DEF in which every other net is held as special
 wiring, splices their wiring back and writes the GDS again. The RTL patch is
 applied to a copy of the RTL and synthesized, and sign-off compares the
 result with it (``equiv``). Its own configuration per level freezes the
-placement, the base layers, the clock tree, the pins and the outline, names
-the layers that the ECO may change, and lists the spares used as exceptions.
+placement, the base layers, the clock tree, the pins and the outline, and
+holds the shapes of every routing layer. The nets that the ECO rewires are
+its exceptions, each with its reason and the spares it uses, so that a
+neighbour moved on the ECO's own layers still fails. New wiring stays on M2
+to M5.
 
 Timing views
 ------------

@@ -27,3 +27,12 @@ flow repeats exactly, so the same figures come back.
      - make-signoff-2: MAKE SIGNOFF PASS in 3 h 21 min; SIGNOFF PASS
        ``cdr_tile`` (27 checks) and ``cdr_top`` (29); release bars passed
        on both (28 and 30).
+
+Release 1.1 is not declared. Its candidate, commit ``5bc1ceb``, adds spare
+clusters and metal revision fields to both levels, a metal-only ECO stage,
+views for both modes with supply pins and the marker classification of the
+routed ECO stage, for the reasons in the design review's release 1.1 plan.
+Its run make-signoff-3 passed sign-off on both levels but ended MAKE SIGNOFF
+FAIL, because the tile's view was more than 5 ps optimistic against flat
+timing on five boundary groups and flat hold at FF was +9.9 ps (closure
+record, "Release 1.1"). Both stand in ``signoff/pending``.

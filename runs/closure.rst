@@ -163,8 +163,9 @@ and the two verdicts::
    SIGNOFF PASS cdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The routed top and tile of make-signoff-1 (the flow's final pictures). make-signoff-2
-wrote the same pictures, byte for byte:
+The routed top and tile (the flow's final pictures). make-signoff-1 and
+make-signoff-2 wrote the same pictures, byte for byte. The files shown here
+are now make-signoff-3's, of release 1.1:
 
 .. image:: cdr_top_routed.png
 
@@ -250,3 +251,146 @@ databases, it passed::
 
 With caps of 20,000 and 30,000 (``make check-floorplan-summary-bad``) it
 failed, as it must.
+
+Release 1.1
+===========
+
+Release 1.1 adds spare clusters and metal revision fields to both levels,
+rebuilt views and the marker classification of the routed ECO stage. It is
+commit ``5bc1ceb``. make-signoff-3 ran ``make signoff`` from a clean
+checkout of it, beside a copy of the locked limits, with an empty build
+folder and 8 threads, from 10:18, with the top's sign-off done at 15:10::
+
+   fourstate        FAIL     0 min   (written at 10:18 by the stopped start)
+   release_cdr_tile SKIP             (the same)
+   release_cdr_top  SKIP             (the same)
+   tile             pass   103 min
+   signoff_cdr_tile pass    30 min   (beside the top's build)
+   top              pass   117 min
+   checks           FAIL    37 min   (beside the top's sign-off)
+   handoff          FAIL     0 min
+   corner_reports   FAIL     8 min
+   signoff_cdr_top  pass    72 min
+   fourstate        pass     0 min
+   release_cdr_tile, release_cdr_top  «RELBARS»
+
+and the two verdicts::
+
+   SIGNOFF PASS cdr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off passed on both levels, so the release bars ran too, but with the
+failed checks the run ends MAKE SIGNOFF FAIL, and release 1.1 is not
+declared.
+
+Two earlier starts of the same run were stopped. The first, at ``f94672e``,
+was stopped after 34 minutes when sign-off's timing run on the development
+build of the tile (dev-tile-11) found the 14 spare tie nets without
+parasitics (runs/spares.rst). The second, at ``caef15d``, was stopped after
+14 minutes, because the flat SPEF script of that commit stopped on tile
+pins that the top leaves open (tile 15's ``spec_map`` and the ``carry_out``
+of tiles 0 to 14), and the flat timing of ``make checks`` would have
+failed. The second start's shell outlived its stop by a few seconds and
+wrote three lines into make-signoff-3's summary and log, which is why the
+summary begins with a ``fourstate`` failure and two skipped release steps
+time-stamped 10:18. They belong to the stopped start. make-signoff-3's own
+lines follow them.
+
+The runs were slower than release 1.0's (tile 103 against 47 minutes, top
+117 against 65), because the development runs and the trial ECO shared the
+machine. The tile's ECO stage also had more to do: 156 hold buffers and
+1,139 nets rerouted, against 120 and 836.
+
+ECO stage
+---------
+
+========================================  ==================  ==================
+ECO stage, make-signoff-3                 Tile                Top
+========================================  ==================  ==================
+Rule check before: markers, between nets  313, 29             112, 9
+of which real (not at a check-tile edge)  0                   0
+Hold at FF before, ECO extraction         +2.1 ps             +9.5 ps
+Hold buffers added                        156                 6
+Nets rerouted                             1,139               16
+Rule check after: markers, between nets   304, 28             115, 9
+of which real                             0                   0
+Hold at FF after, ECO extraction          +11.0 ps            +10.3 ps
+Setup at SS after, ECO extraction         +18.9 ps            +59.5 ps
+========================================  ==================  ==================
+
+Every marker of the router's own check lies on a side of the checker's tiles
+on both levels, before and after the reroute, so no round beyond the first
+was needed. The rules are Corner Spacing, LEF58 end-of-line keep-out and
+spacing, Metal Spacing and Min Width on M2 to M5.
+
+The scan chains are stitched before the spares are created, so they come out
+of release 1.1 as in release 1.0, and the order of the top's chains was not
+changed. The top's ECO added 6 hold buffers, against 7 in release 1.0.
+
+Timing and views
+----------------
+
+=================================  ==================  ==================
+Figure                             Release 1.0         1.1 candidate
+=================================  ==================  ==================
+Tile setup at SS, sign-off         +15.7 ps            +18.9 ps
+Tile hold at FF, sign-off          +11.5 ps            +11.0 ps
+Top setup at SS, sign-off          +66.2 ps            +59.5 ps
+Top hold at FF, sign-off           +10.2 ps            +10.3 ps
+Flat setup at SS, worst            +44.9 ps (loop)     +59.5 ps
+Flat decision loop at SS           +44.9 ps            +113.0 ps
+Flat hold at FF                    +10.2 ps            +9.9 ps
+=================================  ==================  ==================
+
+The flat figures of release 1.0 are not comparable. Its flat timing read the
+two levels' SPEF files apart, and OpenSTA keeps a net's parasitics only from
+the file that holds its driver, so the tiles' output nets had none and their
+input nets only the top's part. ``checks/flat_spef.py`` now joins every
+boundary net at the tile pins, and with it the decision loop reads +113.0 ps
+at SS, against +95.8 ps through the tile's view on ``word_carry`` and +113.3
+ps on ``carry_out``. Flat hold at FF came out at +9.9 ps, 0.1 ps under the
+10 ps kept by release 1.0.
+
+The view-against-flat table (runs/views_func.rst) failed on five groups:
+
+.. code-block:: text
+
+   view_table: FAIL dec_symbol hold at TT: view +143.7 ps, flat +137.9 ps, +5.8 ps optimistic
+   view_table: FAIL scan_out hold at TT: view +76.1 ps, flat +70.0 ps, +6.1 ps optimistic
+   view_table: FAIL scan_in setup at FF: view +488.7 ps, flat +480.0 ps, +8.7 ps optimistic
+   view_table: FAIL dec_symbol hold at FF: view +111.7 ps, flat +104.3 ps, +7.4 ps optimistic
+   view_table: FAIL scan_out hold at FF: view +58.9 ps, flat +51.2 ps, +7.7 ps optimistic
+
+On ``dec_symbol`` and ``scan_out``, two outputs driven straight from tile
+registers, the view reads setup as much more pessimistic as it reads hold
+optimistic (-8.3 and +7.7 ps at FF), so the view's clock-to-output is late
+by about that much at each corner (4 ps at SS, 6 at TT, 8 at FF). On
+``scan_in`` it reads setup optimistic and hold pessimistic at FF (+8.7 and
+-6.4 ps). Every other group stayed within 4.8 ps. The cause was not traced
+in this run. Both pins drive and are driven by long top-level wires, so the
+view's load and slew axes around those nets are the first suspects.
+
+``make checks`` stops at the first failing check, so scan flush and flat
+timing ran inside make-signoff-3 and the flat shift timing, clock tree and
+floorplan checks did not. They were run afterwards on make-signoff-3's
+databases from commit ``a2c8b29`` (flat shift timing failed, with three groups of the shift view more than
+5 ps optimistic at FF and flat shift hold at +8.1 ps; the clock tree, the
+floorplan summary with its spare census and the floorplan rules of both
+routed levels passed, with the tile at 57.6%). The hand-off check failed
+on the top's views for ``apb_paddr[1:0]``, which the RTL leaves unread and
+which therefore have no arcs, and the per-corner reports stopped on the
+spare flops' tied clock pins. Both scripts were fixed in ``a2c8b29``; the
+hand-off check then passed on make-signoff-3's databases (24 files, both
+levels). The per-corner reports of the tile and the top were then written
+from ``a2c8b29``, but their flat part stopped, because the flat session now
+wants the joined SPEF files that only ``checks/flat.sh`` writes. The
+committed corner table (runs/corner_timing.rst) is therefore still
+make-signoff-2's.
+
+
+The routed levels with the spare clusters highlighted (signal and supply
+wiring hidden, ``make spare-pictures`` on make-signoff-3's databases):
+
+.. image:: cdr_top_spares.png
+
+.. image:: cdr_tile_spares.png

@@ -71,6 +71,16 @@ make-signoff-2/so-top     d956b03   top     sign-off     +66.2     0         +10
 make-signoff-2/checks     d956b03   both    own checks   +44.9     0         +10.2     --        --     --           Closure
 make-signoff-2/rel-tile   d956b03   tile    release      +15.7     0         +11.5     --        0      2,864.8      Closure
 make-signoff-2/rel-top    d956b03   top     release      +66.2     0         +10.2     --        0      1,757.7      Closure
+dev-tile-11               f94672e+  tile    GDS          +18.9     0         +11.0     0         0      2,944.3      Spare cells
+dev-so-tile-11            f94672e+  tile    failed       +18.9     0         +11.0     --        0      2,944.3      Spare cells
+dev-top-place-11          5bc1ceb   top     placement    --        --        --        --        --     --           Spare cells
+make-signoff-3/tile       5bc1ceb   tile    GDS          +18.9     0         +11.0     0         0      2,944.3      Closure
+make-signoff-3/top        5bc1ceb   top     GDS          +59.5     0         +10.3     0         0      1,818.9      Closure
+make-signoff-3/so-tile    5bc1ceb   tile    sign-off     +18.9     0         +11.0     --        0      2,944.3      Closure
+make-signoff-3/so-top     5bc1ceb   top     sign-off     +59.5     0         +10.3     --        0      1,818.9      Closure
+make-signoff-3/checks     5bc1ceb   both    failed       +59.5     0         +9.9      --        --     --           Closure
+metal-eco-trial-tile-3    18300bf+  tile    ECO sign-off +18.9     0         +11.0     --        0      --           Metal-only ECO runs
+metal-eco-trial-top-3     18300bf+  top     ECO sign-off +59.5     0         +10.3     --        --     --           Metal-only ECO runs
 ========================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out
@@ -91,6 +101,15 @@ from another checkout, whose sign-off folder held an older tile run, so its
 release run of 1.0, one ``make signoff`` from a clean checkout of
 ``d956b03`` that also applied the release bars to both levels (rel-tile and
 rel-top). It gave the same netlists and figures as make-signoff-1.
+dev-tile-11 and dev-top-place-11 built the release 1.1 work in a scratch
+build folder, and dev-so-tile-11 is sign-off's timing and layout groups on
+dev-tile-11, which failed on the spare tie nets' parasitics. make-signoff-3
+is one ``make signoff`` from a clean checkout of the release 1.1 candidate
+``5bc1ceb``. Its checks row failed on the view-against-flat table and gives
+flat timing (hold at FF). The metal-eco-trial rows are sign-off's
+``frozen``, ``equiv``, routing, DRC, LVS and timing groups on the trial ECO,
+run on copies of make-signoff-3's databases with the ECO stage of
+``18300bf``.
 
 The commit is the last one made before the run started. We found it by
 comparing the time stamps of the run's logs, or of the logs of the runs on

@@ -11,75 +11,97 @@ APB3 register block. The tile is hardened once and placed sixteen times.
 
 ![cdr_top routed](runs/cdr_top_routed.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit `d956b03` (tag
-`v1.0`). One `make signoff` from a clean checkout of it, with an empty build
-folder and 8 threads (run make-signoff-2, 3 h 21 min), rebuilt both levels from
-RTL to GDS with the routed ECO, signed off each, ran the project's own
-checks, collected and checked the hand-off views, wrote the per-corner timing
-reports and then applied sign-off's release bars to both levels:
+**Status: release 1.0, signed off. The release 1.1 candidate is not
+released.** Release 1.0 is commit `d956b03`, signed off by make-signoff-2
+(see [doc/releases.rst](doc/releases.rst)). The release 1.1 candidate,
+commit `5bc1ceb`, adds spare-cell clusters and an 8-bit metal revision field
+to both levels, a metal-only ECO stage with its own sign-off configuration
+per level, the marker classification of the routed ECO stage, and timing
+views for both modes with supply pins. One `make signoff` from a clean
+checkout of it, with an empty build folder and 8 threads (run
+make-signoff-3), rebuilt both levels to GDS, and sign-off passed on both:
 
     SIGNOFF PASS cdr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    release: SIGNOFF PASS cdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    release: SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    MAKE SIGNOFF PASS
 
-Nothing is open in `signoff/pending`. Every figure below comes from
-make-signoff-2 at `d956b03`. Its netlists and every figure equal those of
-make-signoff-1, which built commit `0aa9d02`. The two commits differ only in
-documents, run records, the per-corner report scripts and the scripts of
-`make signoff` and `make handoff`. Commits after `d956b03` change documents and run
-records, and add the cell caps to the project's floorplan summary, which was
-then run on make-signoff-2's databases and passed. Run names refer to the
-table in [runs/runs.rst](runs/runs.rst), which gives each run's commit, and
-the closure and release are recorded in [runs/closure.rst](runs/closure.rst).
+It ended MAKE SIGNOFF FAIL, because the project's flat timing check failed.
+The tile's view is more optimistic than flat timing by more than the 5 ps
+allowed on five boundary groups (6.1 to 8.7 ps, at TT and FF), and flat hold
+at FF is +9.9 ps, 0.1 ps under release 1.0's 10 ps margin. The shift
+view misses the same bar on three groups at FF, where flat shift hold is
++8.1 ps. These stand in `signoff/pending` with their figures. The run's
+hand-off and per-corner steps also failed, on faults of the project's own
+scripts (an input that the RTL leaves unread, and the spare flops' tied
+clocks). With both fixed afterwards, the hand-off check passed on the run's
+databases, while the flat part of the per-corner reports still stops (see
+the closure record). The trial metal-only ECO on
+make-signoff-3's databases passed sign-off's `frozen`, `equiv`, routing,
+DRC, LVS and timing on both levels ([runs/metal_eco.rst](runs/metal_eco.rst)).
 
-To rebuild the release, check out `d956b03` (or `v1.0`) clean, with an empty
-`build/` and the tools below, and run `make signoff NUM_CORES=8
-RUN=name`. At 8 threads the flow repeats exactly, so the same figures come
-back. The hand-off views then lie in `build/handoff`, and the per-corner
-reports in `build/reports/timing`.
+Run names refer to the table in [runs/runs.rst](runs/runs.rst), which gives
+each run's commit. The candidate's run is recorded in
+[runs/closure.rst](runs/closure.rst), the spares in
+[runs/spares.rst](runs/spares.rst), the views in
+[runs/views.rst](runs/views.rst), the router's markers in
+[runs/router_markers.rst](runs/router_markers.rst) and the trial metal ECO in
+[runs/metal_eco.rst](runs/metal_eco.rst).
+
+To rebuild a release, check out its commit clean, with an empty `build/`
+and the tools below, and run `make signoff NUM_CORES=8 RUN=name`. At 8
+threads the flow repeats exactly, so the same figures come back. The
+hand-off views then lie in `build/handoff`, and the per-corner reports in
+`build/reports/timing`.
 
 The RTL is frozen at commit `d3c647f`, with a tile of 39.366 x 132.03 um and
-a die of 769.856 x 154.03 um (5:1). Later RTL changes need a reason from a
+a die of 769.856 x 154.03 um (5:1). The revision fields of the release 1.1
+candidate (commit `0cb8728`) are the one RTL change since, with their reason in the
+design review's release 1.1 plan. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and measured figures
 
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +15.7 ps; top +66.2 ps on `pi_code` (tiles by their views); flat +44.9 ps on the decision loop | make-signoff-2 (d956b03) |
-| Hold at FF | met | tile +11.5 ps; top +10.2 ps and flat +10.2 ps, both on an APB write-data input | make-signoff-2 (d956b03) |
-| Power, workload at TT | -- | tile 3.42 mW; top with its 16 tiles 61.0 mW | make-signoff-2 (d956b03) |
-| Throughput | 1 word per cycle | 1.000 | make-signoff-2 (d956b03), bench `+test=workload` |
-| CDR loop latency | at most 16 cycles | 12 | make-signoff-2 (d956b03), bench `+test=workload` |
-| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 424.3 to 501.3 ps, skew 77.0 ps; TT 343.2 to 405.5 ps, skew 62.3 ps; FF 300.6 to 354.9 ps, skew 54.3 ps | make-signoff-2 (d956b03) |
-| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 257.3 to 279.5 ps / 145.2 to 188.7 ps | make-signoff-2 (d956b03) |
-| Tile utilization | 58% at the design point, 51.7 to 58.9% allowed | 56.0% (routed) | make-signoff-2 (d956b03) |
-| Outline | 5:1, channels at most 10 um; die area at most 5,197.5 um2 (tile) and 118,581 um2 (top) | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um; 5,197.5 and 118,581 um2 | make-signoff-2 (d956b03) |
-| Cells | planned about 21,000 a tile and 15,000 at the top, about 350,000 in all; at most 42,000 a tile and 30,000 at the top | 22,812 a tile, 13,466 at the top, 378,458 in all (routed) | make-signoff-2 (d956b03) |
-| SLVT share | at most 32% | tile 9.0%, top 4.4%, 8.9% of all 378,458 cells | make-signoff-2 (d956b03) |
-| Static IR drop | 0.6% tile, 1.4% top | tile 0.16% VDD, 0.14% VSS; top 0.83% VDD, 0.76% VSS | make-signoff-2 (d956b03) |
-| DRC, LVS, routing | clean | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew | make-signoff-2 (d956b03) |
-| Mutants | 85% of 30, 70% of 20 | tile 100% and 100%; top 100% and 95% (one survivor) | make-signoff-2 (d956b03) |
-| Coverage | 90% lines and branches | tile 99.3% lines, 98.0% branches; top 99.7%, 99.3% | make-signoff-2 (d956b03) |
+The candidate's figures come from make-signoff-3 at `5bc1ceb`, and release
+1.0's from make-signoff-2 at `d956b03`.
 
-The tile's routed utilization sits under the 58% of the design point, because
-placement removes the 1,731 buffers that synthesis inserted (2.5 points) and
-the clock tree, repair and the ECO's hold buffers added less than the 8% that
-the outline allowed. The planned cell counts are the plan's estimates, and the
-ceilings are the specification's limits.
+| Target | Limit | Release 1.1 candidate | Release 1.0 |
+|---|---|---|---|
+| DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +18.9 ps; top +59.5 ps (tiles by their views); flat +59.5 ps, the decision loop +113.0 ps | tile +15.7 ps; top +66.2 ps on `pi_code` (tiles by their views); flat +44.9 ps on the decision loop |
+| Hold at FF | met | tile +11.0 ps; top +10.3 ps; flat +9.9 ps, under the 10 ps kept in release 1.0 (pending) | tile +11.5 ps; top +10.2 ps and flat +10.2 ps, both on an APB write-data input |
+| Power, workload at TT | -- | tile 3.47 mW; top with its 16 tiles 61.6 mW | tile 3.42 mW; top with its 16 tiles 61.0 mW |
+| Throughput | 1 word per cycle | 1.000 (bench `+test=workload`) | 1.000 (bench `+test=workload`) |
+| CDR loop latency | at most 16 cycles | 12 (bench `+test=workload`) | 12 (bench `+test=workload`) |
+| Clock insertion and skew over all DSP registers of both levels | 595 ps / 100 ps | SS 432.6 to 499.1 ps, skew 66.5 ps; TT 349.9 to 402.8 ps, skew 52.9 ps; FF 304.4 to 351.9 ps, skew 47.5 ps | SS 424.3 to 501.3 ps, skew 77.0 ps; TT 343.2 to 405.5 ps, skew 62.3 ps; FF 300.6 to 354.9 ps, skew 54.3 ps |
+| Clock to each tile pin / inside the tile, SS | 300 ps / 200 ps (plan) | 263.1 to 279.5 ps / 161.0 to 187.1 ps | 257.3 to 279.5 ps / 145.2 to 188.7 ps |
+| Tile utilization, spares counted | 58% at the design point, 51.7 to 58.9% allowed | 57.6% (routed) | 56.0% (routed, no spares) |
+| Outline | 5:1, channels at most 10 um; die area at most 5,197.5 um2 (tile) and 118,581 um2 (top) | unchanged: 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um; 5,197.5 and 118,581 um2 | 769.9 x 154.0 um (4.998:1), channels 7.96 to 8.01 um; 5,197.5 and 118,581 um2 |
+| Cells, spares apart | planned about 21,000 a tile and 15,000 at the top, about 350,000 in all; at most 42,000 a tile and 30,000 at the top | 23,277 a tile, 13,593 at the top, 386,025 in all (routed) | 22,812 a tile, 13,466 at the top, 378,458 in all (routed) |
+| Spare cells | a cluster within about 25 um of every cell | tile 14 clusters, 204 cells (29.5 um2), every cell within 13.5 um; top 24 clusters, 344 cells (50.4 um2), within 20.5 um outside the north band | none |
+| SLVT share | at most 32% | tile 12.3%, top 4.5%, 12.0% of all 386,025 cells | tile 9.0%, top 4.4%, 8.9% of all 378,458 cells |
+| Static IR drop | 0.6% tile, 1.4% top | tile 0.20%, top 0.81% (worse rail of each) | tile 0.16% VDD, 0.14% VSS; top 0.83% VDD, 0.76% VSS |
+| DRC, LVS, routing | clean | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew |
+| Timing views against flat timing | at most 5 ps more optimistic, setup and hold, SS, TT and FF | missed on 5 of 39 groups a corner: `scan_out` hold +6.1 ps (TT) and +7.7 ps (FF), `dec_symbol` hold +5.8 and +7.4 ps, `scan_in` setup +8.7 ps (FF); every other group within 4.8 ps, the decision loop within 0.7 ps ([runs/views_func.rst](runs/views_func.rst)) | the decision loop 28.6 ps more optimistic at SS through the view |
+| Mutants | 85% of 30, 70% of 20 | tile 100% and 100%; top 100% and 95% (the same survivor) | tile 100% and 100%; top 100% and 95% (one survivor) |
+| Coverage | 90% lines and branches | tile 99.4% lines, 98.1% branches; top 99.7%, 99.3% | tile 99.3% lines, 98.0% branches; top 99.7%, 99.3% |
+
+The candidate's tile carries 465 more cells than release 1.0's: 156 hold
+buffers in its ECO stage against 120, and its SLVT share rose from 9.0 to
+12.3%. Neither change was traced to its cause. Its
+utilization of 57.6% counts the spares (29.5 um2) and stays inside the band.
+Spare cells are counted apart from the cell figures. The candidate's flat
+figures are read with the boundary nets' parasitics joined at the tile pins;
+release 1.0's lacked the tile's part of every boundary net.
 
 The project's own checks cover what `signoff` does not (`make checks` and
-`make fourstate`, within make-signoff-2):
+`make fourstate`, within make-signoff-3):
 
 | Check | Result |
 |---|---|
 | Scan flush through the top's 136 chains and the tile's 8, both routed netlists | pass |
-| Flat timing across both levels, SS and FF | pass: setup +44.9 ps at SS (decision loop, east copy through tile 15 to the west copy), hold +10.2 ps at FF |
-| Flat clock insertion and skew, SS, TT and FF | pass (table above) |
-| Floorplan rules on both routed levels, outline, channels, SLVT share | pass |
-| Cell caps on both routed levels (floorplan summary, run on make-signoff-2's databases from a later commit) | pass: 22,812 a tile, 13,466 at the top |
+| Flat timing across both levels, SS, TT and FF, with the view-against-flat table | FAIL: setup +59.5 ps at SS, hold +9.9 ps at FF; the view more than 5 ps optimistic on 5 groups ([runs/views_func.rst](runs/views_func.rst)) |
+| Flat shift timing, SS and FF, with the shift view's table (run afterwards from `a2c8b29`) | FAIL: hold +8.1 ps at FF; the shift view more than 5 ps optimistic on 3 groups ([runs/views_shift.rst](runs/views_shift.rst)) |
+| Flat clock insertion and skew, SS, TT and FF (afterwards) | pass (table above) |
+| Floorplan rules on both routed levels, outline, channels, SLVT share, cell caps, spare census (afterwards) | pass |
+| Hand-off views of both levels: modes, corners, pins, arcs, supply pins | FAIL in the run on `apb_paddr[1:0]`, unread in the RTL; pass from `a2c8b29` (24 files) |
 | Four-state Icarus run, no control output unknown after reset | pass |
 
 Per-corner timing of the tile, the top and the flat hierarchy in both modes,
@@ -107,24 +129,43 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
     make trial-synthesis    # the tile at 4, 8 and 12 transition classes
     make cases              # regenerate tests/cases from the reference model
     make fourstate          # four-state Icarus check of the outputs after reset
+    make metal-eco-tile ECO=revision_1   # metal-only ECO on a copy of the routed
+    make metal-eco-top ECO=revision_1    #   level (eco/README.rst), results in build/eco
+    make spare-pictures     # routed levels with the spare clusters highlighted
     signoff run signoff/cdr_tile.toml
     signoff run signoff/cdr_top.toml    # after the tile's run, which it reads
 
-`make signoff` takes about three and a half hours at 8 threads (3 h 21 min
-in make-signoff-2; 2 h 51 min in make-signoff-1, which had no release step).
-It stops with a non-zero exit on any failure and ends with a summary in
-`build/signoff_logs/summary.txt`. Once both levels' sign-off runs have
-passed and recorded their figures, it applies the release bars (`signoff run
---release`) to both levels side by side. `SIGNOFF_RELEASE=0` leaves that step
-out, and the summary says so. The hand-off manifest names the commit read
-before the build began. The ECO stage (`flow/common/eco.tcl`) runs between
-detailed routing and fill on each level. It repairs hold on
-extracted parasitics and reroutes the nets of every conflict that the
-router's own rule check finds on the routed database.
+`make signoff` takes 4 h 52 min up to the top's sign-off (10:18 to 15:10, with the development runs and the trial ECO beside it) at 8 threads (make-signoff-3; 3 h 21 min in
+make-signoff-2). It stops with a non-zero exit on any failure and ends with a
+summary in `build/signoff_logs/summary.txt`. Once both levels' sign-off runs
+have passed and recorded their figures, it applies the release bars (`signoff
+run --release`) to both levels side by side. `SIGNOFF_RELEASE=0` leaves that
+step out, and the summary says so. The hand-off manifest names the commit
+read before the build began.
+
+The routed ECO stage (`flow/common/eco.tcl`) runs between detailed routing
+and fill on each level. It repairs hold on extracted parasitics, runs the
+router's own rule check on the whole die and sorts every marker by rule and
+place into the checker's false markers at the sides of its check tiles and
+real ones (`checks/router_markers.py`). The nets of real markers and of the
+hold repair are routed again, and the check repeats until no real marker is
+left, for at most four rounds. Sign-off's routing check runs the same
+checker and leaves out the tile-edge markers. In make-signoff-3 the check found 313 markers on the tile and 112 on the top before the reroute, and 304 and 115 after it, every one of them at a side of the checker's tiles, and none real.
+
+Spare clusters are created after global placement and the scan stitch
+(`flow/common/spares.tcl`), named `spare_*`, and counted apart from the
+design's cells. The floorplan summary checks their masters against the
+don't-use list and the distance from every cell to its nearest cluster. A
+metal-only ECO is a folder in `eco/` with a list of connections and the RTL
+patch it implements, and `signoff/cdr_tile_eco.toml` and
+`signoff/cdr_top_eco.toml` judge its result with `[frozen]` and `equiv`.
 
 Each level's hand-off views land in `build/LEVEL/views`: GDS, abstract LEF,
-Liberty for SS, TT and FF (one session a corner, from an SDC without a
-driving cell), netlist, SPEF and the SDC of both modes. `make handoff`
+Liberty for SS, TT and FF in functional and shift mode (one session a mode
+and corner, from an SDC without a driving cell, port delays or loads, with
+`pg_pin` groups and related supplies), netlist, SPEF and the SDC of both
+modes. The routed tile's checks and arcs are tables over input slew. `make
+handoff` checks modes, corners, pins, arcs and supply pins of every view and
 gathers them in `build/handoff` with a manifest, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) say which view serves which use.
 
@@ -135,7 +176,7 @@ inputs, so a stage reruns only when something it reads has changed.
 
 | Folder | Holds |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, release list |
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and wrappers and shared sizing in `lib/` |
 | `model/` | Python reference model, case generator and its tests |
 | `tests/cases/` | generated stimulus and expected outputs (made by `model/gen_cases.py`) |
@@ -144,24 +185,43 @@ inputs, so a stage reruns only when something it reads has changed.
 | `flow/` | implementation flow on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `checks/` | the project's own checks and the CI script |
+| `eco/` | metal-only ECOs: connection lists and RTL patches |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items and weaknesses
 
 Nothing is open in `signoff/pending`. These weaknesses are known:
 
-- The router's own rule check (`drt::check_drc`) still reports markers on
-  the routed databases that sign-off does not judge: 286 on the tile and 98 on the top, 6 and 4 of them between two nets (make-signoff-2). The ECO
-  reroutes the nets of every marker between two nets once; it does not
-  repeat until none is left.
-- The tile's Liberty view reads the decision loop 28.6 ps more optimistic at
-  SS than flat timing of both netlists (+73.5 ps against +44.9 ps to the west
-  copy, make-signoff-2). The top's sign-off times the tiles by that view, so
-  flat timing is the figure to trust for the loop.
-- The Liberty views carry functional mode only and have no `pg_pin`.
+- The release 1.1 candidate misses two of its own bars (`signoff/pending`).
+  The tile's view reads the two register outputs `scan_out` and
+  `dec_symbol` about 4 to 8 ps late at every corner (setup pessimistic, hold
+  optimistic) and `scan_in` 8.7 ps optimistic for setup at FF, where 5 ps is
+  allowed. Flat hold at FF is +9.9 ps, 0.1 ps under the 10 ps kept in
+  release 1.0. Release 1.0's flat figures were themselves read with the
+  tile's boundary nets missing their parasitics on the tile side, which
+  `checks/flat_spef.py` now joins at the tile pins, so its +44.9 ps on the
+  decision loop and +10.2 ps of flat hold are not comparable with the
+  candidate's +113.0 and +9.9 ps.
+- 6,037 drivers in the flat timing have no parasitics at all
+  (make-signoff-3). Sign-off's parasitics check, which wants every loaded
+  net annotated, passed on both levels, so these are taken to be nets
+  without loads, but they were not traced.
+- The top's north band above the tiles holds only the port buffers between
+  the top's pins and the tile pins (518 cells in make-signoff-3). No spare cluster is placed there, so these buffers lie
+  up to 145 um from a cluster, and the spare census lists them apart from its
+  25 um reach.
+- The scan-chain order at the top was not tried as the fix at the cause for
+  the FF hold links. The spares are created after the stitch and leave the
+  chains as they were, so release 1.1 keeps the hold buffers of the ECO
+  stage.
+- The flat part of the per-corner reports (`make corner-reports`) stops,
+  because the flat session now wants the joined SPEF files that only
+  `checks/flat.sh` writes. The committed corner table is still
+  make-signoff-2's.
 - The project's per-corner reports hold the clock gates' SE pins at 0 in
   shift, because OpenSTA passes no rising edge through the ASAP7 gate with
-  SE at 1. Sign-off times the gates as constrained.
+  SE at 1. The shift views are written the same way. Sign-off times the
+  gates as constrained.
 - The surviving mutant (PENABLE stuck at 1 in the APB response state)
   differs from the design only for a setup phase longer than APB3 allows,
   for which the interface document gives no outcome. It stays listed in
@@ -170,4 +230,7 @@ Nothing is open in `signoff/pending`. These weaknesses are known:
   expected count of synthesised cells and allows 1.5 times it (63,000 for
   the tile, 45,000 for the top). The specification caps placed cells at
   42,000 a tile and 30,000 at the top, and the project's floorplan summary
-  checks those caps on the routed levels (22,812 and 13,466).
+  checks those caps on the routed levels.
+- Any change to a script named in the flow's key settings (the scan and
+  spare scripts among them) starts every stage of that level again,
+  synthesis included, because those settings enter every stage's key.
