@@ -64,7 +64,7 @@ the sixteen tile instances.
 
 Each level has a Liberty view for both modes at each of the three corners,
 SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each of the six
-is written by ``write_timing_model`` in an OpenSTA session of its own, because
+is written by ``write_timing_model`` in an OpenROAD session of its own, because
 with several corners loaded the fast view got the slow clock-to-output. The
 functional views come from the routed block's SDC and the shift views from
 its shift SDC, both without ``set_driving_cell`` (which ``write_timing_model``
@@ -76,8 +76,8 @@ chip in shift.
 Every view carries ``voltage_map`` entries for VDD at the corner's voltage
 and VSS at 0 V, ``pg_pin`` groups for VDD (primary power) and VSS (primary
 ground), and ``related_power_pin`` and ``related_ground_pin`` on every signal
-pin. Its ``area`` (47,600 um2 in release 1.0) is the sum of the cells' areas,
-not the outline.
+pin. Its ``area`` is the sum of the cells' areas, not the outline (48,931 um2
+for the top and 2,945 um2 for the tile in make-signoff-3).
 
 In shift, ``scan_en`` is held at 1, and with it every clock gate's SE. The
 ASAP7 clock gate then passes no rising edge in OpenSTA, so the registers
@@ -86,18 +86,20 @@ views are therefore written with SE held at 0 on the gates' own pins, which
 passes the clock as the gate does in shift, and with ``scan_en`` itself freed.
 Every ``scan_in`` and ``scan_en`` pin then has setup and hold arcs and every
 ``scan_out`` pin a clock-to-output arc. ``test_mode`` stays held at 1 in the
-top's shift views.
+top's shift views. ``apb_paddr[1:0]`` are not used (the address is a byte
+address), so the top's views give them no arcs in either mode.
 
 The tile's views are characterized over the slews at its pins.
 ``write_timing_model`` gives each arc a single value at one input slew, and
-in release 1.0, with an ideal edge at every pin, the tile's view read the
-decision loop 28.6 ps more optimistic at SS than flat timing did. The tile's
+in release 1.0, with an ideal edge at every pin, the derates set aside and
+no clock-to-output arc on ``carry_out``, the tile's view read the decision
+loop 28.6 ps more optimistic at SS than flat timing did. The tile's
 setup and hold are now tables over the clock slew at ``dsp_clk`` (5 to 80 ps)
 and the data slew at the pin (5 to 400 ps), found with the tile's 5% derates
 in place. Its combinational and clock-to-output arcs are tables over input
 slew and load, each written twice, as a late table that the timer takes for
-setup and an early one that it takes for hold. Both are underated, since the top
-derates a view's arcs as it derates its own cells. The top's views keep the
+setup and an early one that it takes for hold. Neither is derated, since the
+top derates a view's arcs as it derates its own cells. The top's views keep the
 arcs of ``write_timing_model`` at a 5 ps edge.
 
 ``make checks`` times the top through the tile's views and flat with both
@@ -108,6 +110,17 @@ The comparison is written to ``runs/views_func.rst`` and
 ``runs/views_shift.rst``. ``make handoff`` checks every view for both modes
 and all three corners, its pins against the LEF, the arcs of every pin and
 the supply pins, and collects nothing if one of them is missing.
+
+In make-signoff-3 the comparison failed at TT and FF, by up to 8.7 ps, on
+the three groups that run straight between a tile pin and a port of the top.
+The top's SDC counts the ports' budgets from the register nearest the mean
+clock arrival, and the flat run, which also sees the tiles' registers, picks
+a different register from the run through the views. Timed flat from the
+same registers, the views were within 2.9 ps of flat at TT and FF, so the
+fault is in the comparison (record "Tile views against flat timing"). The
+hand-off check of make-signoff-3 refused the top's views, because
+``apb_paddr[1:0]`` have no arcs. It now passes an input that the routed
+netlist connects to no cell.
 
 There is exactly one extraction corner on ASAP7, because the platform's
 OpenRCX rules hold one model. The same SPEF is used at SS, TT and FF.

@@ -272,7 +272,7 @@ folder and 8 threads, from 10:18, with the top's sign-off done at 15:10::
    corner_reports   FAIL     8 min
    signoff_cdr_top  pass    72 min
    fourstate        pass     0 min
-   release_cdr_tile, release_cdr_top  «RELBARS»
+   release_cdr_tile, release_cdr_top  running when this record was written; not recorded
 
 and the two verdicts::
 
@@ -342,14 +342,12 @@ Flat decision loop at SS           +44.9 ps            +113.0 ps
 Flat hold at FF                    +10.2 ps            +9.9 ps
 =================================  ==================  ==================
 
-The flat figures of release 1.0 are not comparable. Its flat timing read the
-two levels' SPEF files apart, and OpenSTA keeps a net's parasitics only from
-the file that holds its driver, so the tiles' output nets had none and their
-input nets only the top's part. ``checks/flat_spef.py`` now joins every
-boundary net at the tile pins, and with it the decision loop reads +113.0 ps
-at SS, against +95.8 ps through the tile's view on ``word_carry`` and +113.3
-ps on ``carry_out``. Flat hold at FF came out at +9.9 ps, 0.1 ps under the
-10 ps kept by release 1.0.
+The flat decision loop reads +113.0 ps at SS against release 1.0's +44.9
+ps. The candidate's flat timing joins every boundary net's parasitics at the
+tile pins (``checks/flat_spef.py``), but reading the two SPEF files apart, as
+release 1.0 did, moved every boundary group by under 0.6 ps (runs/views.rst),
+so that does not explain the gain, and its cause was not traced. Flat hold
+at FF came out at +9.9 ps, 0.1 ps under the 10 ps kept by release 1.0.
 
 The view-against-flat table (runs/views_func.rst) failed on five groups:
 
@@ -361,14 +359,17 @@ The view-against-flat table (runs/views_func.rst) failed on five groups:
    view_table: FAIL dec_symbol hold at FF: view +111.7 ps, flat +104.3 ps, +7.4 ps optimistic
    view_table: FAIL scan_out hold at FF: view +58.9 ps, flat +51.2 ps, +7.7 ps optimistic
 
-On ``dec_symbol`` and ``scan_out``, two outputs driven straight from tile
-registers, the view reads setup as much more pessimistic as it reads hold
-optimistic (-8.3 and +7.7 ps at FF), so the view's clock-to-output is late
-by about that much at each corner (4 ps at SS, 6 at TT, 8 at FF). On
-``scan_in`` it reads setup optimistic and hold pessimistic at FF (+8.7 and
--6.4 ps). Every other group stayed within 4.8 ps. The cause was not traced
-in this run. Both pins drive and are driven by long top-level wires, so the
-view's load and slew axes around those nets are the first suspects.
+These five are the groups whose worst path runs straight between a tile pin
+and a top port. The top's SDC counts its port delays from the register
+nearest the mean clock arrival. The flat session, which sees the tiles'
+registers too, picks another register than the session through the views
+(at FF ``g_tile[9].u_tile/edge_stats.count[165]`` against
+``u_reg_bridge.group_rdata[2][27]``), while the data paths agree to 0.13 ps.
+Timed flat from the view session's registers (run views-reference-1), every
+group came within 2.9 ps for setup and 1.8 ps for hold. The comparison must
+count both sessions from one reference before the bar can be judged, so the
+table's failure is a fault of the check, and it stays listed in
+``signoff/pending`` until a run passes it.
 
 ``make checks`` stops at the first failing check, so scan flush and flat
 timing ran inside make-signoff-3 and the flat shift timing, clock tree and

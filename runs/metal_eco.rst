@@ -13,10 +13,7 @@ Trial on release 1.1 (revision_1)
 
 The trial flips revision bit 0 of each level with the ECO ``revision_1``. The
 bit's net leaves its TIELO and goes to the TIEHI ``spare_revision_high_0`` on
-the next site, and the RTL patch gives the wrapper ``VALUE = 8'h01``. It ran on
-copies of the dev build of the release 1.1 candidate (the tile's
-``6_final.odb`` of 09:51 UTC, 21 December), in a build folder of its own with
-``NUM_CORES=4`` and ``signoff run -j 4``. The trial is not released.
+the next site, and the RTL patch gives the wrapper ``VALUE = 8'h01``.
 
 =====================  =============================================
 Level                  Change
@@ -31,103 +28,162 @@ top                    ``u_reg_bridge.u_metal_revision.g_bit[0].g_low.tie_cell/L
 
 Synthesis names the two nets differently: the tile's keeps the port name of
 ``cdr_revision``, and the top's takes the bridge's own ``revision`` signal.
-Both TIEHI cells have VDD and VSS connected in the routed database, and the
-synthesis of the patched RTL differs from the build's synthesis in bit 0's tie
-cell only, on both levels.
 
-Tile (metal-eco-trial-tile-1)
+The base is the release 1.1 candidate, the databases of make-signoff-3 (one
+``make signoff`` from a clean checkout of ``5bc1ceb``). As each level came out
+final, its ``6_final`` files were copied into a build folder of the trial's
+own, with the tile's views for the top, and the stage ran there from
+``18300bf`` with ``NUM_CORES=4`` beside the release run. The two commits build
+the same design, since ``18300bf`` changes only documents, the ECO's patch
+step, the top's change list and configuration, and the CI placement check.
+Each ECO was signed off with
+``--only frozen,equiv,routing,drc,lvs,timing -j 4``. The base figures are
+those of make-signoff-3's own sign-off of the level, which passed on both. On both levels the synthesis of the patched RTL
+differs from make-signoff-3's synthesis in bit 0's tie cell only. The trial
+is not released.
+
+Tile (metal-eco-trial-tile-3)
 -----------------------------
 
 The stage held 23,254 nets as 464,903 special shapes and routed the one
-changed net. The detailed router reported 5 violations after its first pass
-and none after the second, and the stage took 2 min 16 s. A ``diff`` of the
-DEF before and after shows only the net's statement, and the netlist differs
-only in the pins of the two tie cells.
+changed net, and it took 2 min 9 s. The detailed router reported 5
+violations after its first pass and none after the second. A ``diff`` of the DEF before and after
+shows only the net's statement, and the netlist differs only in the pins of
+the two tie cells.
 
 ==========================  =======================  =========================
-                            base (build's tile)      ECO
+                            base (make-signoff-3)    ECO
 ==========================  =======================  =========================
 wiring of the changed net   0.18 um on M2 and M3,    0.68 um on M2 to M4,
                             4 vias (V1, V2)          6 vias (V1 to V3)
-router violations           --                       0
+router violations           0                        0
+nets held                   --                       23,254
 setup slack, SS, func       +18.889 ps               +18.889 ps
 hold slack, FF, func        +11.010 ps               +11.010 ps
 setup slack, SS, shift      +5,536.7 ps              +5,536.7 ps
+wire length                 106,966.2 um             106,966.7 um
 wire capacitance, SS        18.37408 pF              18.37421 pF
 ==========================  =======================  =========================
 
-The base figures come from ``signoff run signoff/cdr_tile.toml --only
-equiv,timing`` on the same copy of the build (metal-eco-trial-tile-base).
-Sign-off of the ECO with ``--only frozen,equiv,routing,drc,lvs,timing`` took
-17 minutes and failed:
+Sign-off passed every group that it ran, in 18 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 112 s
+           note: layer/M1: frozen.except allows 1 changes
+           (the same note for V1, M2, V2, M3, V3 and M4)
+   PASS  equiv        5 of 5 items passed, 149 s
+           note: compared only with scan_en = 0
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  electrical   13 of 13 items passed, 153 s
+   PASS  slack        30 of 30 items passed, 154 s
+   PASS  corners      11 of 11 items passed, 156 s
+   PASS  lvs          7 of 7 items passed, 172 s
+   PASS  routing      6 of 6 items passed, 202 s
+   PASS  exceptions   3 of 3 items passed, 377 s
+   PASS  constrained  19 of 19 items passed, 378 s
+   PASS  clocks       10 of 10 items passed, 378 s
+   PASS  sdc          20 of 20 items passed, 378 s
+   PASS  drc          3 of 3 items passed, 1062 s
+           note: the deck ran on 36 of the die's 56 windows; --seed draws others
+   SIGNOFF PARTIAL cdr_tile_eco (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+PARTIAL means that nothing failed and that groups were left out. The groups
+after "not run" were not asked for, so the ECO's layout has had no
+simulation, power, IR, antenna or release check. ``[frozen]`` gave
+``cells_moved`` 0 and ``nets_rerouted`` 1, and counts one cell added and one
+removed, which we take to be the TIEHI, now connected, and the TIELO, now
+open. One of the 36 DRC windows (x 19.1 to 30.1 um, y 46.5 to 57.2 um) holds
+the new wiring. The wiring and every figure above are those of the trial on
+the dev build below.
+
+Top (metal-eco-trial-top-1)
+---------------------------
+
+The top's ECO merged the tile's ECO GDS above. The stage held 15,557 nets as
+251,294 special shapes and routed the changed net in one pass with no
+violation, and the whole stage took 1 min 25 s. The DEF and the netlist
+differ from the base as on the tile. The new TIEHI is the next site along the
+same row, so the net stays a single M2 wire.
+
+==========================  =======================  =========================
+                            base (make-signoff-3)    ECO
+==========================  =======================  =========================
+wiring of the changed net   0.22 um on M2,           0.32 um on M2,
+                            2 vias (V1)              2 vias (V1)
+router violations           0                        0
+nets held                   --                       15,557
+setup slack, SS, func       +59.516 ps               +59.516 ps
+hold slack, FF, func        +10.284 ps               +10.284 ps
+setup slack, SS, shift      +906.2 ps                +906.2 ps
+wire length                 240,530.0 um             240,530.1 um
+wire capacitance, SS        41.44850 pF              41.44851 pF
+==========================  =======================  =========================
+
+The whole sign-off would have ended after 14:00 UTC, so its DRC ran on its
+own after the other groups. The first run took 8 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 79 s
+           note: layer/M1: frozen.except allows 1 changes
+           (the same note for V1 and M2)
+   PASS  equiv        6 of 6 items passed, 113 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  parasitics   3 of 3 items passed, 114 s
+   PASS  electrical   13 of 13 items passed, 115 s
+   PASS  slack        30 of 30 items passed, 115 s
+           note: timed by the project's Liberty views as given, not flat: cdr_tile
+   PASS  corners      11 of 11 items passed, 115 s
+   PASS  routing      6 of 6 items passed, 333 s
+   PASS  clocks       16 of 16 items passed, 406 s
+   PASS  constrained  19 of 19 items passed, 406 s
+   PASS  exceptions   3 of 3 items passed, 406 s
+   PASS  sdc          21 of 21 items passed, 409 s
+   PASS  lvs          7 of 7 items passed, 468 s
+           note: traced to their pins, and not checked inside: cdr_tile
+   SIGNOFF PARTIAL cdr_top_eco (not signed off): 12 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc, rebuilt, levels, goals, faults, record
+
+The top's DRC ran on its own from 14:09 and had finished 197 of its 247
+windows, with no report yet, when this record was written. The top's trial
+therefore has no DRC verdict.
+
+``[frozen]`` counted the same two tie cells and one rerouted net as on the
+tile, with no cell moved. The top was timed with make-signoff-3's tile views,
+which were not made again from the tile's ECO. That ECO changes only a tie
+net, which carries no timing arc, and the tile's own timing came out the same
+to the femtosecond. The groups left out on the tile were left out here too.
+
+Earlier trial on the dev build
+------------------------------
+
+The stage was first tried on copies of the dev build's tile (its
+``6_final.odb`` of 09:51 UTC, 21 December, metal-eco-trial-tile-1), and the net
+was routed as above. Sign-off failed ``equiv``, ``frozen`` and ``parasitics``
+on the base as well as on the ECO, because the dev build's spares gave each
+cluster's tie net the name of its TIELO (``spare_N_tie``):
 
 .. code-block:: text
 
    ERROR equiv        0 of 1 items passed, 83 s
            error run: yosys exited with 1: .../layout/final.v:106991: ERROR: Cannot add cell
            `\spare_0_tie' because a signal with the same name was already created at .../layout/final.v:22879.7-22879.18!
-   ERROR frozen       0 of 1 items passed, 120 s
-           error run: yosys exited with 1: .../frozen/start.v:132779: ERROR: Cannot add cell `\spare_0_tie' ...
    FAIL  parasitics   0 of 3 items passed, 178 s
            fail SS: 14 of 23255 loaded nets have no or partial parasitics (unrouted or open?): spare_13_tie, ...
-   PASS  slack        30 of 30 items passed, 180 s
-   PASS  lvs          7 of 7 items passed, 212 s
-   PASS  routing      6 of 6 items passed, 268 s
-   PASS  drc          3 of 3 items passed, 999 s
-           note: the deck ran on 36 of the die's 56 windows; --seed draws others
-   SIGNOFF FAIL cdr_tile_eco (not signed off): 10 passed; failed: equiv, frozen, parasitics
 
-All three failures come from the dev build and not from the ECO. The
-build's spares gave each cluster's tie net the name of its TIELO
-(``spare_N_tie``), which Verilog does not allow for a net and a cell of one
-module, and which the SPEF reader takes for the cell's pins. The base failed
-``equiv`` and ``parasitics`` in exactly the same way. The spares now name these
-nets ``spare_N_tie_low``. To judge the ECO without waiting for a new tile, the
-14 tie nets of a second copy of the base were renamed so in the database, and
-the stage and sign-off ran again on it (metal-eco-trial-tile-2). The new
-wiring came out the same, and the checks that had failed passed:
-
-.. code-block:: text
-
-   PASS  equiv        5 of 5 items passed, 83 s
-           note: compared only with scan_en = 0
-   PASS  frozen       19 of 19 items passed, 89 s
-           note: layer/M1: frozen.except allows 1 changes
-           (the same note for V1, M2, V2, M3, V3 and M4)
-   PASS  parasitics   3 of 3 items passed, 151 s
-   PASS  slack        30 of 30 items passed, 151 s
-   SIGNOFF PARTIAL cdr_tile_eco (not signed off): 10 passed
-
-``[frozen]`` gave ``cells_moved`` 0 and ``nets_rerouted`` 1. It also counts
-one cell added and one removed, which we take to be the TIEHI, now connected,
-and the TIELO, now open. Its netlists differ in those two pins only, and
-``placement`` and ``base_layers`` show no change. With the ``except`` list
-removed, in a copy of the configuration kept outside the project, the same
-run failed on the seven layers of the new wiring, which shows that ``except``
-names the net as the check prints it:
-
-.. code-block:: text
-
-   FAIL  frozen       11 of 18 items passed, 93 s
-           fail layer/M1: 1 changes: regs.metal_revision.value[0] (VIA12 new at 26.757 51.111)
-           fail layer/V3: 1 changes: regs.metal_revision.value[0] (VIA34 new at 26.469 50.988)
-           fail layer/M4: 1 changes: regs.metal_revision.value[0] (VIA34 new at 26.469 50.988)
-
-``except`` can hold nets only. Its ``listed`` item fails on a name that
-matches no change, so the spare that an ECO uses is named in the reason.
-Three of the 36 DRC windows in the first run contain the new wiring. Routing,
-DRC and LVS were not run again on the renamed copy, whose wiring is that of
-the first run.
-
-Top
----
-
-Not run. The dev build's top stopped after placement, so no routed top
-existed for the trial. ``make metal-eco-synth-top`` ran, and the change list
-and ``[frozen] except`` of the top were corrected from
-``u_reg_bridge.u_metal_revision.value[0]`` to the net that synthesis writes,
-``u_reg_bridge.revision[0]``. The placed top holds that net, the TIELO and
-``spare_revision_high_0`` beside it.
+Verilog does not allow a net and a cell of one name in a module, and the SPEF
+reader takes the net's internal nodes for the cell's pins. The spares have
+named these nets ``spare_N_tie_low`` since ``caef15d``, which make-signoff-3
+includes. With the 14 nets renamed in a second copy of the dev tile, the three
+groups passed (metal-eco-trial-tile-2). A copy of the configuration without
+the ``except`` list, kept outside the project, then failed ``frozen`` on the
+seven layers of the new wiring, which shows that ``except`` names the net as
+the check prints it. ``except`` can hold nets only, and its ``listed`` item
+fails on a name that matches no change, so the spare that an ECO uses is
+named in the reason. The dev build's top stopped after placement, and only its
+synthesis ran then. It showed that synthesis names the top's net
+``u_reg_bridge.revision[0]``, to which the change list and ``except`` were
+corrected.
 
 Misspelt nets
 -------------

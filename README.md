@@ -25,8 +25,12 @@ make-signoff-3), rebuilt both levels to GDS, and sign-off passed on both:
     SIGNOFF PASS cdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 It ended MAKE SIGNOFF FAIL, because the project's flat timing check failed.
-The tile's view is more optimistic than flat timing by more than the 5 ps
-allowed on five boundary groups (6.1 to 8.7 ps, at TT and FF), and flat hold
+Its table read the tile's view more optimistic than flat timing by more
+than the 5 ps allowed on five boundary groups (5.8 to 8.7 ps, at TT and FF).
+Those are the groups whose paths run between a tile pin and a top port, and
+the two sessions counted the top's port delays from different reference
+registers. Timed from the same registers, every group came within 2.9 ps
+(runs/views.rst), so the comparison, not the view, needs the fix. Flat hold
 at FF is +9.9 ps, 0.1 ps under release 1.0's 10 ps margin. The shift
 view misses the same bar on three groups at FF, where flat shift hold is
 +8.1 ps. These stand in `signoff/pending` with their figures. The run's
@@ -36,7 +40,8 @@ clocks). With both fixed afterwards, the hand-off check passed on the run's
 databases, while the flat part of the per-corner reports still stops (see
 the closure record). The trial metal-only ECO on
 make-signoff-3's databases passed sign-off's `frozen`, `equiv`, routing,
-DRC, LVS and timing on both levels ([runs/metal_eco.rst](runs/metal_eco.rst)).
+LVS and timing on both levels and DRC on the tile; the top's DRC had not
+finished when this was written ([runs/metal_eco.rst](runs/metal_eco.rst)).
 
 Run names refer to the table in [runs/runs.rst](runs/runs.rst), which gives
 each run's commit. The candidate's run is recorded in
@@ -79,7 +84,7 @@ The candidate's figures come from make-signoff-3 at `5bc1ceb`, and release
 | SLVT share | at most 32% | tile 12.3%, top 4.5%, 12.0% of all 386,025 cells | tile 9.0%, top 4.4%, 8.9% of all 378,458 cells |
 | Static IR drop | 0.6% tile, 1.4% top | tile 0.20%, top 0.81% (worse rail of each) | tile 0.16% VDD, 0.14% VSS; top 0.83% VDD, 0.76% VSS |
 | DRC, LVS, routing | clean | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew |
-| Timing views against flat timing | at most 5 ps more optimistic, setup and hold, SS, TT and FF | missed on 5 of 39 groups a corner: `scan_out` hold +6.1 ps (TT) and +7.7 ps (FF), `dec_symbol` hold +5.8 and +7.4 ps, `scan_in` setup +8.7 ps (FF); every other group within 4.8 ps, the decision loop within 0.7 ps ([runs/views_func.rst](runs/views_func.rst)) | the decision loop 28.6 ps more optimistic at SS through the view |
+| Timing views against flat timing | at most 5 ps more optimistic, setup and hold, SS, TT and FF | missed on 5 of 39 groups a corner: `scan_out` hold +6.1 ps (TT) and +7.7 ps (FF), `dec_symbol` hold +5.8 and +7.4 ps, `scan_in` setup +8.7 ps (FF); every other group within 4.8 ps, the decision loop within 0.7 ps ([runs/views_func.rst](runs/views_func.rst)); the failing groups are tile-pin-to-port paths whose port delays the two sessions counted from different registers, and from one reference every group came within 2.9 ps (runs/views.rst) | the decision loop 28.6 ps more optimistic at SS through the view |
 | Mutants | 85% of 30, 70% of 20 | tile 100% and 100%; top 100% and 95% (the same survivor) | tile 100% and 100%; top 100% and 95% (one survivor) |
 | Coverage | 90% lines and branches | tile 99.4% lines, 98.1% branches; top 99.7%, 99.3% | tile 99.3% lines, 98.0% branches; top 99.7%, 99.3% |
 
@@ -87,9 +92,12 @@ The candidate's tile carries 465 more cells than release 1.0's: 156 hold
 buffers in its ECO stage against 120, and its SLVT share rose from 9.0 to
 12.3%. Neither change was traced to its cause. Its
 utilization of 57.6% counts the spares (29.5 um2) and stays inside the band.
-Spare cells are counted apart from the cell figures. The candidate's flat
-figures are read with the boundary nets' parasitics joined at the tile pins;
-release 1.0's lacked the tile's part of every boundary net.
+Spare cells are counted apart from the cell figures. The flat decision loop
+reads +113.0 ps against release 1.0's +44.9 ps. Reading the boundary nets'
+parasitics joined at the tile pins, as the candidate's flat timing does,
+moved every boundary group by under 0.6 ps against reading the two SPEF
+files apart, so that change does not explain the gain, and it was not
+traced.
 
 The project's own checks cover what `signoff` does not (`make checks` and
 `make fourstate`, within make-signoff-3):
@@ -192,16 +200,14 @@ inputs, so a stage reruns only when something it reads has changed.
 
 Nothing is open in `signoff/pending`. These weaknesses are known:
 
-- The release 1.1 candidate misses two of its own bars (`signoff/pending`).
-  The tile's view reads the two register outputs `scan_out` and
-  `dec_symbol` about 4 to 8 ps late at every corner (setup pessimistic, hold
-  optimistic) and `scan_in` 8.7 ps optimistic for setup at FF, where 5 ps is
-  allowed. Flat hold at FF is +9.9 ps, 0.1 ps under the 10 ps kept in
-  release 1.0. Release 1.0's flat figures were themselves read with the
-  tile's boundary nets missing their parasitics on the tile side, which
-  `checks/flat_spef.py` now joins at the tile pins, so its +44.9 ps on the
-  decision loop and +10.2 ps of flat hold are not comparable with the
-  candidate's +113.0 and +9.9 ps.
+- The release 1.1 candidate misses its own bars (`signoff/pending`). The
+  view-against-flat tables fail on the groups that run between a tile pin
+  and a top port, because the flat and the view sessions count the top's
+  port delays from different reference registers; with one reference every
+  group came within 2.9 ps. Flat hold at FF is +9.9 ps in functional mode
+  and +8.1 ps in shift, under the 10 ps kept in release 1.0.
+- `checks/flat_spef.py` leaves the 38 tile outputs that the top does not
+  read without parasitics. No timed path passes through them.
 - 6,037 drivers in the flat timing have no parasitics at all
   (make-signoff-3). Sign-off's parasitics check, which wants every loaded
   net annotated, passed on both levels, so these are taken to be nets
