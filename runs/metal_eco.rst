@@ -38,9 +38,10 @@ the same design, since ``18300bf`` changes only documents, the ECO's patch
 step, the top's change list and configuration, and the CI placement check.
 Each ECO was signed off with
 ``--only frozen,equiv,routing,drc,lvs,timing -j 4``. The base figures are
-those of make-signoff-3's own sign-off of the level, which passed on both. On both levels the synthesis of the patched RTL
-differs from make-signoff-3's synthesis in bit 0's tie cell only. The trial
-is not released.
+those of make-signoff-3's own sign-off of the level, which passed on both.
+On both levels the synthesis of the patched RTL differs from
+make-signoff-3's synthesis in bit 0's tie cell only. The trial is not
+released.
 
 Tile (metal-eco-trial-tile-3)
 -----------------------------
@@ -144,9 +145,20 @@ own after the other groups. The first run took 8 minutes:
            note: traced to their pins, and not checked inside: cdr_tile
    SIGNOFF PARTIAL cdr_top_eco (not signed off): 12 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, drc, rebuilt, levels, goals, faults, record
 
-The top's DRC ran on its own from 14:09 and had finished 197 of its 247
-windows, with no report yet, when this record was written. The top's trial
-therefore has no DRC verdict.
+The DRC run, started at 14:09 UTC beside make-signoff-3's own top DRC, took
+107 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6425 s
+           note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+           note: 119115 markers lie in 17 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL cdr_top_eco (not signed off): 1 passed; not run: lock, design, ...
+
+It left out everything but ``drc``, and the first run left out only ``drc`` of
+the groups asked for, so the two runs together cover the same groups as the
+tile's. The count of unjudged markers is the base's, and one of the 247
+windows (x 39.4 to 49.9 um, y 0.3 to 10.2 um) holds the new wiring.
 
 ``[frozen]`` counted the same two tie cells and one rerouted net as on the
 tile, with no cell moved. The top was timed with make-signoff-3's tile views,

@@ -80,7 +80,7 @@ make-signoff-3/so-tile    5bc1ceb   tile    sign-off     +18.9     0         +11
 make-signoff-3/so-top     5bc1ceb   top     sign-off     +59.5     0         +10.3     --        0      1,818.9      Closure
 make-signoff-3/checks     5bc1ceb   both    failed       +59.5     0         +9.9      --        --     --           Closure
 metal-eco-trial-tile-3    18300bf+  tile    ECO sign-off +18.9     0         +11.0     --        0      --           Metal-only ECO runs
-metal-eco-trial-top-3     18300bf+  top     ECO sign-off +59.5     0         +10.3     --        --     --           Metal-only ECO runs
+metal-eco-trial-top-3     18300bf+  top     ECO sign-off +59.5     0         +10.3     --        0      --           Metal-only ECO runs
 ========================  ========  ======  ===========  ========  ========  ========  ========  =====  ===========  ==============================
 
 The number after ``tile`` names ``TRANSITION_CLASSES``. Cell area leaves out

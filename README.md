@@ -40,8 +40,8 @@ clocks). With both fixed afterwards, the hand-off check passed on the run's
 databases, while the flat part of the per-corner reports still stops (see
 the closure record). The trial metal-only ECO on
 make-signoff-3's databases passed sign-off's `frozen`, `equiv`, routing,
-LVS and timing on both levels and DRC on the tile; the top's DRC had not
-finished when this was written ([runs/metal_eco.rst](runs/metal_eco.rst)).
+DRC, LVS and timing on both levels, the top's DRC in a run of its own
+([runs/metal_eco.rst](runs/metal_eco.rst)).
 
 Run names refer to the table in [runs/runs.rst](runs/runs.rst), which gives
 each run's commit. The candidate's run is recorded in
