@@ -65,13 +65,19 @@ report, a review or a failing test.
 
 ## Targets and measured figures
 
-The candidate's figures come from make-signoff-3 at `5bc1ceb`, and release
-1.0's from make-signoff-2 at `d956b03`.
+The candidate's figures come from make-signoff-3 at `5bc1ceb`: sign-off of
+each level, the flow's final reports and the run's own checks (scan flush,
+flat timing and the view table). The rows for clock insertion and skew,
+utilization, cells, spares and SLVT share come from the project's checks run
+afterwards on make-signoff-3's databases from commit `a2c8b29`, because
+`make checks` stopped at the failed flat timing check. Release 1.0's figures
+come from make-signoff-2 at `d956b03`. Rows marked open are in
+`signoff/pending`.
 
 | Target | Limit | Release 1.1 candidate | Release 1.0 |
 |---|---|---|---|
 | DSP clock, setup at SS with 5% OCV | 1.2047 ns | tile +18.9 ps; top +59.5 ps (tiles by their views); flat +59.5 ps, the decision loop +113.0 ps | tile +15.7 ps; top +66.2 ps on `pi_code` (tiles by their views); flat +44.9 ps on the decision loop |
-| Hold at FF | met | tile +11.0 ps; top +10.3 ps; flat +9.9 ps, under the 10 ps kept in release 1.0 (pending) | tile +11.5 ps; top +10.2 ps and flat +10.2 ps, both on an APB write-data input |
+| Hold at FF | met | tile +11.0 ps; top +10.3 ps; flat +9.9 ps, under the 10 ps kept in release 1.0 (open: `flat_hold_ff`) | tile +11.5 ps; top +10.2 ps and flat +10.2 ps, both on an APB write-data input |
 | Power, workload at TT | -- | tile 3.47 mW; top with its 16 tiles 61.6 mW | tile 3.42 mW; top with its 16 tiles 61.0 mW |
 | Throughput | 1 word per cycle | 1.000 (bench `+test=workload`) | 1.000 (bench `+test=workload`) |
 | CDR loop latency | at most 16 cycles | 12 (bench `+test=workload`) | 12 (bench `+test=workload`) |
@@ -84,7 +90,7 @@ The candidate's figures come from make-signoff-3 at `5bc1ceb`, and release
 | SLVT share | at most 32% | tile 12.3%, top 4.5%, 12.0% of all 386,025 cells | tile 9.0%, top 4.4%, 8.9% of all 378,458 cells |
 | Static IR drop | 0.6% tile, 1.4% top | tile 0.20%, top 0.81% (worse rail of each) | tile 0.16% VDD, 0.14% VSS; top 0.83% VDD, 0.76% VSS |
 | DRC, LVS, routing | clean | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew | tile clean, DRC in the 36 of 56 windows that sign-off drew; top LVS clean (metal traced to the cells' pins), routing clean, DRC clean in the 247 of 1,232 windows that sign-off drew |
-| Timing views against flat timing | at most 5 ps more optimistic, setup and hold, SS, TT and FF | missed on 5 of 39 groups a corner: `scan_out` hold +6.1 ps (TT) and +7.7 ps (FF), `dec_symbol` hold +5.8 and +7.4 ps, `scan_in` setup +8.7 ps (FF); every other group within 4.8 ps, the decision loop within 0.7 ps ([runs/views_func.rst](runs/views_func.rst)); the failing groups are tile-pin-to-port paths whose port delays the two sessions counted from different registers, and from one reference every group came within 2.9 ps (runs/views.rst) | the decision loop 28.6 ps more optimistic at SS through the view |
+| Timing views against flat timing | at most 5 ps more optimistic, setup and hold, SS, TT and FF | open (`flat_views`, `flat_shift`): missed on 5 of 39 groups a corner: `scan_out` hold +6.1 ps (TT) and +7.7 ps (FF), `dec_symbol` hold +5.8 and +7.4 ps, `scan_in` setup +8.7 ps (FF); every other group within 4.8 ps, the decision loop within 0.7 ps ([runs/views_func.rst](runs/views_func.rst)); the failing groups are tile-pin-to-port paths whose port delays the two sessions counted from different registers, and from one reference every group came within 2.9 ps (runs/views.rst) | the decision loop 28.6 ps more optimistic at SS through the view |
 | Mutants | 85% of 30, 70% of 20 | tile 100% and 100%; top 100% and 95% (the same survivor) | tile 100% and 100%; top 100% and 95% (one survivor) |
 | Coverage | 90% lines and branches | tile 99.4% lines, 98.1% branches; top 99.7%, 99.3% | tile 99.3% lines, 98.0% branches; top 99.7%, 99.3% |
 
@@ -198,7 +204,16 @@ inputs, so a stage reruns only when something it reads has changed.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending`. These weaknesses are known:
+Open in `signoff/pending`, each with its figure:
+
+| Key | Miss |
+|---|---|
+| `flat_views` | view-against-flat table, five groups 5.8 to 8.7 ps optimistic at TT and FF (make-signoff-3); a reference-register fault of the comparison |
+| `flat_shift` | the shift table on three groups at FF, and flat shift hold +8.1 ps at FF |
+| `flat_hold_ff` | flat hold at FF +9.9 ps against the 10 ps kept in release 1.0 |
+| `corner_reports` | the flat part of the per-corner reports stops for want of the joined SPEF |
+
+These weaknesses are known as well:
 
 - The release 1.1 candidate misses its own bars (`signoff/pending`). The
   view-against-flat tables fail on the groups that run between a tile pin
@@ -208,6 +223,11 @@ Nothing is open in `signoff/pending`. These weaknesses are known:
   and +8.1 ps in shift, under the 10 ps kept in release 1.0.
 - `checks/flat_spef.py` leaves the 38 tile outputs that the top does not
   read without parasitics. No timed path passes through them.
+- runs/views_shift.rst names its run "unnamed" in its header. It was written
+  by `make check-flat-shift` from `a2c8b29` on make-signoff-3's databases,
+  called without a run name.
+- The release bars (`signoff run --release`) of make-signoff-3 were still
+  running at the stop, so their result is not recorded.
 - 6,037 drivers in the flat timing have no parasitics at all
   (make-signoff-3). Sign-off's parasitics check, which wants every loaded
   net annotated, passed on both levels, so these are taken to be nets
