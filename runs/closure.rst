@@ -272,7 +272,8 @@ folder and 8 threads, from 10:18, with the top's sign-off done at 15:10::
    corner_reports   FAIL     8 min
    signoff_cdr_top  pass    72 min
    fourstate        pass     0 min
-   release_cdr_tile, release_cdr_top  running when this record was written; not recorded
+   release_cdr_tile pass             (SIGNOFF PASS cdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults)
+   release_cdr_top  --               (26 groups passed, still running at the stop; no verdict recorded)
 
 and the two verdicts::
 

@@ -226,8 +226,9 @@ These weaknesses are known as well:
 - runs/views_shift.rst names its run "unnamed" in its header. It was written
   by `make check-flat-shift` from `a2c8b29` on make-signoff-3's databases,
   called without a run name.
-- The release bars (`signoff run --release`) of make-signoff-3 were still
-  running at the stop, so their result is not recorded.
+- The release bars (`signoff run --release`) of make-signoff-3 passed on
+  the tile (28 checks). The top's were still running at the stop, with 26
+  groups passed, so its verdict is not recorded.
 - 6,037 drivers in the flat timing have no parasitics at all
   (make-signoff-3). Sign-off's parasitics check, which wants every loaded
   net annotated, passed on both levels, so these are taken to be nets
