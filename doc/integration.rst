@@ -275,18 +275,22 @@ Resets
 asynchronously. Each is synchronized inside by two flops, so the clock of its
 domain must run while it is asserted and for at least five cycles after it
 rises. Each must also stay low for at least one full period of its clock, so
-that a rising edge samples it. A shorter pulse of ``apb_presetn`` that falls
-between two ``apb_pclk`` edges resets the master but not the block, and the
-block then answers the master's next access with the response of the access
-that the reset abandoned.
+that a rising edge samples it. After an APB reset the master may raise PSEL
+only after the first ``apb_pclk`` edge that samples ``apb_presetn`` high, so
+its first setup phase is sampled one edge later. A shorter pulse of
+``apb_presetn`` that falls between two ``apb_pclk`` edges resets the master
+but not the block, and the block then answers the master's next access with
+the response of the access that the reset abandoned.
 
 If ``E`` is the first ``dsp_clk`` edge that samples ``dsp_rst_n`` high, the
 first word the block accepts is the one launched at edge ``E + 4``. Each reset
 may be applied alone, and neither waits for the other, so they may be
 released in either order. A DSP reset returns every setting and coefficient
-to its default and answers pending APB accesses with PSLVERR. For two to
-three ``apb_pclk`` cycles after the DSP side leaves reset, a new APB access
-still ends at once with PSLVERR. An APB reset leaves the DSP side running.
+to its default and answers pending APB accesses with PSLVERR. From two to
+three ``apb_pclk`` cycles after edge ``F + 4`` (``F`` being the first
+``dsp_clk`` edge that samples ``dsp_rst_n`` low; the DSP registers enter reset
+at ``F + 5``) until two to three cycles after edge ``E + 4``, a new APB access
+ends at once with PSLVERR. An APB reset leaves the DSP side running.
 The interface document lists every outcome (section Where requests meet).
 
 Scan

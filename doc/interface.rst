@@ -52,14 +52,15 @@ Interpolator
 
 ``pi_code`` is the phase accumulator's upper byte. It changes at the
 stage-12 edge of a valid word, 12 edges after the word's launch, and on the
-edge that a ``loop_phase`` or ``loop_integrator`` write takes effect. It
-reads 0 after a DSP reset. Early votes raise it.
+edge that a ``loop_phase`` write takes effect. It reads 0 after a DSP reset.
+Early votes raise it. A higher code must move the sampling point later.
 
 APB
 ---
 
 The slave is APB3. Every access has wait states while it crosses into the
-DSP domain and back, typically 4 to 6 ``apb_pclk`` cycles. PREADY, PRDATA
+DSP domain and back: at the rated clocks 4 ``apb_pclk`` cycles for an access
+alone, and 4 to 8 for the first access after an APB reset. PREADY, PRDATA
 and PSLVERR come from registers. PRDATA is 0 on writes and on errors.
 
 An access ends with PSLVERR, and has no effect, when it:
@@ -71,7 +72,8 @@ An access ends with PSLVERR, and has no effect, when it:
 
 The first two kinds, and an access that starts while the DSP reset is seen,
 raise no request and end with no wait state: PREADY is high in the access
-phase, provided the acknowledge of the previous access has already fallen.
+phase, provided the acknowledge of the previous access has already fallen (at
+the rated clocks, by the end of the previous access).
 
 Address map
 ===========
@@ -167,8 +169,9 @@ A counter write, or a clear-all, and an      the write or the clear wins; that i
 increment on the same edge
 A write to ``loop_phase`` or                 the write wins; that word's update of the written
 ``loop_integrator`` and a loop update        register is lost, the other register still updates
-A read of a counting counter                 returns the count at the edge the tile samples it,
-                                             between the counts before and after the access
+A read of a counter, an accumulator,         returns its value at the edge the tile or the top's
+``loop_phase`` or ``loop_integrator`` while  register block samples it, between the values
+traffic updates it                           before and after the access
 A class map, level or enable change, or an   takes effect in each tile at one edge. Every word
 ``adapt_ctrl`` change, in traffic            votes, counts and adapts wholly by the old or the
                                              new setting in that tile. For a broadcast write
@@ -185,9 +188,10 @@ reset ends                                   sees the reset level (two to three 
 An APB reset during an access                the access is abandoned with no response. A write
                                              may or may not take effect. The next access waits
                                              until the DSP half has finished the old one
-An access in the first cycle after an APB    waits (PREADY low) for three ``apb_pclk`` cycles
-reset ends                                   and then until the synchronized acknowledge is
-                                             low, then is performed normally
+An access whose setup phase is sampled at    waits (PREADY low) for three ``apb_pclk`` cycles
+the second ``apb_pclk`` edge that samples    and then until the synchronized acknowledge is
+``apb_presetn`` high                         low, then is handled as an access that starts at
+                                             that moment
 ===========================================  ====================================================
 
 Reads of accumulators and settings taken while no valid word is in the

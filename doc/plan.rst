@@ -326,9 +326,12 @@ The DSP half of the APB crossing behaves as follows:
   when the reset ends is therefore answered with an error and not performed.
 * Its held read data is not reset. The status resets to error, so the APB
   side gets either true data or PSLVERR.
-* The DSP reset reaches the APB side as a synchronized level. While that level
-  is seen and no request is raised, a new access completes at once with
-  PSLVERR and no effect.
+* The DSP reset reaches the APB side as a synchronized level. The APB side
+  sees it from two to three ``apb_pclk`` cycles after edge ``F + 4`` (``F``
+  being the first edge that samples ``dsp_rst_n`` low; the registers enter
+  reset at ``F + 5``) until two to three cycles after edge ``E + 4``. While
+  that level is seen and no request is raised, a new access completes at once
+  with PSLVERR and no effect.
 
 APB reset
 ---------
@@ -550,7 +553,7 @@ Port                Dir    Width  Meaning
 ``word_carry``      in     2      word-carry register (west or east copy)
 ``carry_out``       out    2      last decision, straight from the selects
 ``dec_symbol``      out    8      stage 8 decisions, symbol 4t+i in bits 2i+1:2i
-``vote_sum``        out    4      stage 9 tile vote sum
+``vote_sum``        out    4      stage 9 tile vote sum, 0 for a bubble
 ``reg_select``      in     1      register bus: this tile is addressed, one cycle
 ``reg_write``       in     1      register bus: write
 ``reg_index``       in     8      register bus: register index
