@@ -92,16 +92,16 @@ with any of bits 14:10 set is unmapped.
 Top registers
 -------------
 
-=====  ==================  ====  ==========  ===============================================
-Index  Name                Type  Reset       Fields
-=====  ==================  ====  ==========  ===============================================
-0x00   ``id``              RO    0x4E424344  identifier
-0x01   ``config``          RO    see right   7:0 tile count (16), 15:8 ``TRANSITION_CLASSES``,
-                                                23:16 metal revision
-0x02   ``loop_ctrl``       RW    0x004       3:0 ``kp``, 7:4 ``ki``, 8 ``freeze``
-0x03   ``loop_phase``      RW    0           15:0 phase accumulator ``phi``
-0x04   ``loop_integrator`` RW    0           23:0 integrator ``I``, reads zero-extended
-=====  ==================  ====  ==========  ===============================================
+=====  ===================  ====  ==========  ===============================================
+Index  Name                 Type  Reset       Fields
+=====  ===================  ====  ==========  ===============================================
+0x00   ``id``               RO    0x4E424344  identifier
+0x01   ``config``           RO    see right   7:0 tile count (16), 15:8 ``TRANSITION_CLASSES``,
+                                              23:16 metal revision
+0x02   ``loop_ctrl``        RW    0x004       3:0 ``kp``, 7:4 ``ki``, 8 ``freeze``
+0x03   ``loop_phase``       RW    0           15:0 phase accumulator ``phi``
+0x04   ``loop_integrator``  RW    0           23:0 integrator ``I``, reads zero-extended
+=====  ===================  ====  ==========  ===============================================
 
 Tile registers
 --------------
@@ -182,9 +182,11 @@ An access pending when a DSP reset starts    ends with PSLVERR on the DSP half's
                                              unless that was already raised. Any effect it had
                                              is cleared by the reset
 An access in the first cycle after a DSP     ends at once with PSLVERR while the APB side still
-reset ends                                   sees the reset level (two to three ``apb_pclk``
-                                             cycles after the DSP side leaves reset), and is
-                                             performed normally after that
+reset ends                                   sees the reset level (until two to three
+                                             ``apb_pclk`` cycles after edge ``E + 4``, ``E``
+                                             being the first ``dsp_clk`` edge that samples
+                                             ``dsp_rst_n`` high), and is performed normally
+                                             after that
 An APB reset during an access                the access is abandoned with no response. A write
                                              may or may not take effect. The next access waits
                                              until the DSP half has finished the old one
