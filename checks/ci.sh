@@ -63,7 +63,7 @@ flow_group() {
 }
 
 model_group() {
-    check model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py
+    check model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py model/test_gen_cases.py
     check cases_regenerate python3 model/gen_cases.py "$ci/cases"
     check cases_match diff -r -q "$ci/cases" tests/cases
     check fourstate ./checks/fourstate.sh

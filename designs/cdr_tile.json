@@ -35,6 +35,7 @@
       "+test=saturation",
       "+test=classes",
       "+test=balanced",
+      "+test=carry",
       "+test=registers",
       "+test=dsp_reset",
       "+test=dsp_reset_short",

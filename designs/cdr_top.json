@@ -47,6 +47,7 @@
       "+test=saturation",
       "+test=classes",
       "+test=balanced",
+      "+test=carry",
       "+test=registers",
       "+test=dsp_reset",
       "+test=dsp_reset_short",

@@ -127,6 +127,7 @@ class Case:
         self.sent = {}
         self.watch_unclassified = False
         self.unclassified_seen = Counter()
+        self.model = CdrTop
 
     def bubble(self):
         self.lines.append((self.random.getrandbits(WORD_BITS), False))
@@ -159,7 +160,7 @@ class Case:
 def run(case, write_delay=0):
     """Expected outputs and the op list. In-stream writes land write_delay edges
     after their earliest edge."""
-    top = CdrTop(case.classes)
+    top = case.model(case.classes)
     setup_ops = []
     for kind, address, data in case.setup:
         if kind == WRITE:
@@ -897,9 +898,96 @@ def check_balanced(case, top, expect):
                len(case.counter_crossings)))
 
 
+# carry: decisions that only the word carry settles
+
+CARRY_LEVEL = 10
+CARRY_FIRM = 4
+CARRY_MINIMUM = 20
+
+
+class CarryProbe(CdrTop):
+    """The model, counting for each tile that takes the east word-carry copy the
+    decision edges at which its carry table is a bijection, by the carry's value.
+    At such an edge every value of the copy gives the tile a different carry-in."""
+
+    def reset(self):
+        super().reset()
+        self.east_tables = Counter()
+
+    def clock(self, word, valid, access=None):
+        if self.tiles[0].stage7.valid:
+            for tile in range(TILES // 2, TILES):
+                if len(set(self.carry_table[tile])) == 4:
+                    self.east_tables[(tile, self.word_carry_east)] += 1
+        return super().clock(word, valid, access)
+
+
+def carry(classes):
+    """A line whose post-cursor equals its main cursor, with the tap set to match
+    and adaptation off. Symbols 0 to 59 of every word alternate between x and
+    3 - x, where x is 3 minus the last symbol of the word before, so the line
+    sits at zero: each of those symbols maps carry-in c to 3 - c, and each
+    tile's carry table is a bijection. The word carry alone then settles the
+    decisions of tiles 0 to 14. Symbols 60 to 63 are random and decided firmly,
+    so the word carry takes every value. Bubble runs hold the carry between
+    words."""
+    case = Case("carry", 8808, classes, amplitude=CARRY_LEVEL, post_cursor=CARRY_LEVEL, noise_terms=2,
+                data_offsets=[0] * SYMBOLS, edge_offsets=[0] * SYMBOLS)
+    case.model = CarryProbe
+    case.checks = [check_carry]
+    case.setup = [(WRITE, broadcast_address(ADAPT_CTRL), 0x000),
+                  (WRITE, broadcast_address(REF_LEVEL), CARRY_LEVEL),
+                  (WRITE, top_address(LOOP_CTRL), 0x014)]
+    settings = {THR0: -2 * CARRY_LEVEL, THR1: 0, THR2: 2 * CARRY_LEVEL, TAP: CARRY_LEVEL}
+    for phase in range(PHASES):
+        for slot, value in settings.items():
+            case.setup.append((WRITE, broadcast_address(accumulator_index(phase, slot)), (value << 8) & 0xFFFF))
+
+    def drift(n):
+        return triangle(n, 400, 30) + case.random.randint(-6, 6)
+
+    for _ in range(60):
+        for _ in range(case.random.randint(2, 12)):
+            x = 3 - case.source.symbol
+            symbols = [x if k % 2 == 0 else 3 - x for k in range(SYMBOLS - CARRY_FIRM)]
+            symbols += [case.random.randrange(4) for _ in range(CARRY_FIRM)]
+            word = case.source.word(drift(len(case.lines)), symbols)
+            case.sent[len(case.lines)] = tuple(case.source.symbols)
+            case.lines.append((word, True))
+        for _ in range(case.random.randint(1, 8)):
+            case.bubble()
+    # closing bubbles, so that the last word's decisions reach the outputs inside the case
+    case.lines += [(case.random.getrandbits(WORD_BITS), False) for _ in range(DRAIN)]
+
+    for tile in (0, 8, 15):
+        case.final += accumulator_addresses(tile)
+    case.final += LOOP_ADDRESSES
+    return case
+
+
+def check_carry(case, top, expect):
+    # the line is decided right, so every symbol rests on the right carry
+    wrong = 0
+    for n, symbols in case.sent.items():
+        if expect[n + 8][1] != sum(symbol << (2 * k) for k, symbol in enumerate(symbols)):
+            wrong += 1
+    if wrong:
+        raise ValueError("carry: %d of %d words decided wrongly" % (wrong, len(case.sent)))
+
+    # each east tile must meet every value of the word carry through a bijective table
+    short = [(tile, value) for tile in range(TILES // 2, TILES) for value in range(4)
+             if top.east_tables[(tile, value)] < CARRY_MINIMUM]
+    if short:
+        raise ValueError("carry: (tile, word carry) %s met fewer than %d times with a bijective table"
+                         % (short[:4], CARRY_MINIMUM))
+    fewest = min(top.east_tables.values())
+    return ("%d words decided right; tiles 8 to 15 each meet every word carry through a bijective "
+            "carry table at least %d times" % (len(case.sent), fewest))
+
+
 CASES = {"workload": workload, "bubbles": bubbles, "saturation": saturation,
          "classes": classes_case, "post_reset": post_reset, "quiet": quiet,
-         "balanced": balanced}
+         "balanced": balanced, "carry": carry}
 
 
 def generate(name, classes, output):

@@ -125,3 +125,43 @@ runs has no APB3 constraints and finds a difference within three frames, as
 expected. The bench did not change after the probe. make-signoff-1 drew the
 mutants again: the top caught 30 of 30 and 19 of 20, with the same survivor
 109, and the tile caught every mutant of both sets.
+
+The east word-carry copy with its reset inverted
+================================================
+
+A fault from outside the draw survived every run of the bench: in
+``rtl/top/top_carry.sv`` the east copy of the word carry (the register under
+tile 15 that feeds tiles 8 to 15) with ``if (reset)`` turned into
+``if (!(reset))``. Out of reset the copy then loads 0 on every edge and never
+takes ``carry_out``. Built with Verilator 5.046 from a copy of the RTL
+carrying the fault, the bench passed all eleven runs of the sign-off list.
+The reference model with its east copy held at 0 gave the same outputs as
+the model itself on every line of the seven cases under ``tests/cases``.
+
+The copy reaches an output only through the carry tables of tiles 8 to 15.
+Tile t takes ``T_t(wc)``, the word carry passed through the maps of tiles 0
+to t - 1, so at least 32 symbols. A symbol whose candidates agree for every
+hypothesis makes the chain constant, and in each of those cases every table
+of tiles 8 to 15 came out constant: their decisions never depended on the
+word carry, and the held copy changed nothing. (Tile 0's table is the
+identity, so the west copy shows at once.)
+
+The ``carry`` case (``+test=carry``, 675 lines, 397 valid words in bubble
+runs) is made for this. Its line has a post-cursor equal to its main cursor
+(10 per level unit), the tap is set to match with adaptation off, and symbols
+0 to 59 of each word alternate between ``x`` and ``3 - x`` so that the line
+sits at zero. Each of those symbols maps carry-in ``c`` to ``3 - c``, so every
+carry table is a bijection and only the word carry settles tiles 0 to 14.
+Symbols 60 to 63 are random and decided firmly, so the word carry takes all
+four values. The generator checks that every word is decided as sent and
+that each of tiles 8 to 15 meets each word-carry value through a bijective
+table at least 20 times (86 at the fewest). The generator's tests
+(``model/test_gen_cases.py``) hold each copy of the model's word carry at 0
+and require the case's expected decisions to change on at least 100 lines,
+and see the check fail on random words and on a tap that misses the
+post-cursor.
+
+With the fault, ``+test=carry`` failed with 1002 errors, the first at line
+10, where symbol 32 was decided 3 against the model's 0. The RTL as it
+stands passed all twelve runs. Both benches were built outside the
+repository with Verilator 5.046.
