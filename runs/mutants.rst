@@ -165,3 +165,9 @@ With the fault, ``+test=carry`` failed with 1002 errors, the first at line
 10, where symbol 32 was decided 3 against the model's 0. The RTL as it
 stands passed all twelve runs. Both benches were built outside the
 repository with Verilator 5.046.
+
+The top's draw was run again with the case in the bench (``signoff run
+signoff/cdr_top.toml --only lock,design,bench,coverage,mutants``, on the
+tree committed as e392c13, and again by CI on a clone of it). It caught 30 of
+30 and 19 of 20, with the same survivor 109, which that run lists at line 147
+of ``rtl/top/top_apb_regs.sv`` (the listing above is the fourth run's).

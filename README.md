@@ -253,6 +253,12 @@ These weaknesses are known as well:
   differs from the design only for a setup phase longer than APB3 allows,
   for which the interface document gives no outcome. It stays listed in
   [runs/mutants.rst](runs/mutants.rst).
+- The bench's `carry` case shows a word-carry copy held at 0 (the fault and
+  the runs are in [runs/mutants.rst](runs/mutants.rst)), but every carry table
+  in it is the identity. On its own it would not show a prefix network that
+  puts out identity tables, and no such fault was run. The mutant and
+  coverage figures in the target table come from make-signoff-3, before the
+  case was added.
 - The size check of `signoff` reads the limits' `cells` setting as the
   expected count of synthesised cells and allows 1.5 times it (63,000 for
   the tile, 45,000 for the top). The specification caps placed cells at
